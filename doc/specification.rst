@@ -1,0 +1,717 @@
+Bandwidth-limit filter specification
+====================================
+
+``bwl_fir`` is the bandwidth-limit filter of one channel of the oscilloscope
+acquisition chip. It is a symmetric FIR filter that computes four phases in
+parallel, so that at a sample clock of 1.0625 GHz it keeps up with a 4.25 GS/s
+ADC. On every ``clk`` cycle it takes one ADC word of four 10-bit samples and
+returns one word of four 12-bit filtered samples, seven cycles later. The
+coefficients of 64 responses, brick-wall and linear-phase Gaussian-step
+approximations of Bessel-Thomson, are kept in SRAM. You select a response
+through an AHB-Lite register port, and the filter switches to it on a marked
+block boundary without a change of latency. The chip contains four instances,
+one per channel, and each is hardened as one flat ASAP7 block.
+
+What is seen at the ports and registers, cycle by cycle, is given in
+*Bandwidth-limit filter interface*. This document gives the function, the
+structure and the physical plan.
+
+Function
+--------
+
+Samples and words
+~~~~~~~~~~~~~~~~~
+
+Sample n of the stream is x[n]. ADC word m carries x[4m+p] for phase p = 0 to 3
+in bits 10p+9 to 10p of ``adc_data``, so phase 0 holds the oldest sample of the
+word. Output word m carries y[4m+p] in bits 12p+11 to 12p of ``out_data``.
+
+Only words with ``adc_valid`` high belong to the stream. A word with
+``adc_valid`` low does not enter the history, and its output slot has
+``out_valid`` low. While ``out_valid`` is low, ``out_data`` and ``out_marker``
+hold the values of the last valid word. ``adc_marker`` is read only with a valid
+word, and ``out_marker`` is that marker delayed with its word.
+
+The filter accepts a valid word on every ``clk`` edge and never stalls. Its
+throughput is therefore four samples per cycle at every tap count and across a
+response switch.
+
+Arithmetic
+~~~~~~~~~~
+
+The response is symmetric (h[k] = h[TAPS-1-k]), so only K = TAPS/2 coefficients
+c[0] to c[K-1] are unique, and each multiplies the sum of the two samples that
+share it (see *FPGA Polyphase Filter Bank Study & Implementation*, section
+"Symmetry - how is it useful?").
+
+.. code-block:: text
+
+   y[n] = sat12(round11(sum over j = 0 .. K-1 of c[j] * (x[n-j] + x[n-(TAPS-1-j)])))
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Format
+   * - sample x
+     - 10-bit two's complement
+   * - pre-added sum
+     - 11-bit two's complement
+   * - coefficient c
+     - 14-bit two's complement, -8192 to 8191, the whole range allowed
+   * - product
+     - 25 bits, kept whole
+   * - sum of K products
+     - SW = 25 + clog2(K) bits (28 at 14 and 16 taps, 29 at 18 and 20), exact
+   * - round11
+     - drop 11 LSBs, round to nearest, ties away from zero
+   * - sat12
+     - clamp to -2048 .. 2047
+
+No product exceeds 2\ :sup:`23` in magnitude, so the sum cannot overflow SW
+bits. round11 is defined on the exact sum s as
+
+.. code-block:: text
+
+   round11(s) = floor((s + 1024) / 2048)        for s >= 0
+   round11(s) = -floor((1024 - s) / 2048)       for s < 0
+
+which equals (s + 1024 - (s < 0 ? 1 : 0)) shifted right arithmetically by 11.
+For example, 1023 gives 0, 1024 gives 1, 3072 gives 2, -1023 gives 0, -1024
+gives -1, -1025 gives -1 and -3072 gives -2.
+
+Every output sample must equal the reference model (``model/bwl_fir_model.py``)
+bit for bit, for any samples and any coefficients in the 14-bit range.
+
+A multiplier leaves its product as a carry-save pair, which is exact only modulo
+2 to the power of its own width. A 25-bit pair must not be sign-extended into
+the sum, because the result is wrong whenever both vectors have bit 24 set (all
+samples -512 with c[0] = -3585 must give 1793, and a sign-extended pair gives
+-2048). Each pair is therefore formed at SW bits, or with inverted sign bits and
+one correction constant that is added once in each phase tree. Coefficients
+below 2048 in magnitude never show this fault, so the testbench uses the whole
+range, -8192 and 8191 included.
+
+Structure
+---------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Contents
+   * - ``bwl_fir``
+     - top, valid and marker pipeline, ``out`` registers
+   * - ``bwl_align``
+     - ``in`` registers and the history of the last NH valid words
+   * - ``bwl_preadd``
+     - 4K symmetric pre-adders of 11 bits
+   * - ``bwl_multiplier``
+     - one 11 by 14 bit multiplier (4K instances), radix-4 Booth partial
+       products selected by the coefficient's digits
+   * - ``bwl_phase_sum``
+     - one adder tree per phase, with rounding and saturation
+   * - ``bwl_coef_bank``
+     - one per bank: SRAM, shadow register, Booth encoder and active register
+   * - ``bwl_switch``
+     - arms a response switch and applies it on a marked word
+   * - ``bwl_ahb``
+     - AHB-Lite slave, register file and switch sequence
+   * - ``bwl_sram``
+     - wrapper of ``fakeram7_64x28``
+   * - ``bwl_clock_gate``
+     - wrapper of an ASAP7 integrated clock gate (``ICGx1_ASAP7_75t_L`` or larger)
+   * - ``bwl_sync``, ``bwl_reset_sync``
+     - two-flip-flop synchronizer, and reset synchronizer
+
+Coefficient j is broadcast from one active register to the four multipliers of
+tap j, one in each phase. The active register holds the coefficient already
+recoded into seven radix-4 Booth digits, because it changes only at a switch.
+The Booth encoder then sits between the shadow and active registers, off the
+sample path.
+
+Parameters
+~~~~~~~~~~
+
+The tap count ``TAPS`` is the only parameter. It is even, from 14 to 20, and
+every module that needs it takes it from the top. Every value must simulate
+correctly, and the pipeline is split so that every value can close timing. Only
+the chosen value is hardened.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - K
+     - Banks NB = ceil(TAPS/4)
+     - Multipliers 4K
+     - History words NH
+     - Sum bits SW
+   * - 14
+     - 7
+     - 4
+     - 28
+     - 4
+     - 28
+   * - 16
+     - 8
+     - 4
+     - 32
+     - 4
+     - 28
+   * - 18
+     - 9
+     - 5
+     - 36
+     - 5
+     - 29
+   * - 20
+     - 10
+     - 5
+     - 40
+     - 5
+     - 29
+
+NH is the number of earlier words that the oldest sample of phase 0 reaches
+back to, (TAPS+2)/4 in integer division.
+
+Pipeline
+~~~~~~~~
+
+The pipeline has seven register stages. Every register's instance name begins
+with its stage name, so the stage table script finds each group by query. The
+valid and marker bits of each stage sit in the top (``pre_valid``, ``pp_valid``
+and so on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Stage
+     - Registers
+     - Logic in front of them
+   * - ``in``
+     - ``in_data``, ``in_valid``, ``in_marker``, ``in_history``
+     - input buffers only
+   * - ``pre``
+     - ``pre_sum``, 4K sums of 11 bits
+     - selection from the history window, pre-adders
+   * - ``pp``
+     - ``pp_sum`` and ``pp_carry`` for each multiplier
+     - Booth partial products, 7 rows reduced to 2
+   * - ``csa``
+     - ``csa_sum`` and ``csa_carry`` for each phase
+     - 2K rows (and the sign correction) reduced to 2
+   * - ``cpa``
+     - ``cpa_sum`` for each phase, SW bits
+     - carry-propagate adder
+   * - ``rnd``
+     - ``rnd_result`` for each phase, 12 bits
+     - rounding increment, saturation
+   * - ``out``
+     - ``out_data``, ``out_valid``, ``out_marker``
+     - none (transport to the east edge)
+
+When a valid word is sampled into ``in_data``, the history shifts by one word
+(``in_history[0]`` takes the previous ``in_data``). While word m is in
+``in_data``, ``in_history[i]`` holds valid word m-1-i. The pipeline follows the
+longitudinal and transversal cuts of *Multichannel and Overclocking FIRs - The
+Single Rate non-Symmetric Case*.
+
+The ``csa`` stage takes six 3:2 levels at 14, 16 and 18 taps and would take seven
+at 20 taps. At 20 taps the last 3:2 level is moved into ``cpa``, in front of the
+carry-propagate adder, so that ``csa`` never holds more than six levels. The
+stage budget in `Budgets`_ is the limit for every stage, and the stage table
+proves it.
+
+Latency
+~~~~~~~
+
+Latency L is counted in rising edges of ``clk``. A word that the filter samples
+on ``adc_*`` at edge E is loaded into the ``out`` registers at edge E+6 and
+sampled by the receiver at edge E+7, so L = 7. L is the same for every word,
+every response and across a switch, which keeps the trigger alignment between
+channels. The requirement allows 10, and the three spare cycles are held for the
+floorplan. If placed timing needs one, it is spent once, and this document, the
+reference model and the testbench change with it.
+
+Coefficient banks and switching
+-------------------------------
+
+Banks
+~~~~~
+
+Bank b holds c[2b] in bits 13:0 and c[2b+1] in bits 27:14 of SRAM word r for
+response r. Where 2b+1 is not below K (the upper half of the last bank at 14 and
+18 taps), the coefficient is unused and reads as zero to the datapath, although
+the SRAM still stores what software writes there. The SRAMs are clocked by
+``hclk`` and are written and read only from the AHB side.
+
+The active register of a coefficient holds seven radix-4 Booth digits. Digit i
+is formed from c[2i+1], c[2i] and c[2i-1] (with c[-1] = 0) and has a value from
+-2 to 2. It is stored in three bits {neg, two, one}, where one is set for a
+digit of plus or minus 1, two for plus or minus 2, and neg for a negative digit
+(never for zero).
+
+Switch sequence
+~~~~~~~~~~~~~~~
+
+The ``hclk`` edges are named from the CTRL write whose address phase ends at
+edge A.
+
+1. Software writes the coefficient words of response r through the coefficient
+   window.
+2. Software writes r to CTRL. PENDING is set at A. The SRAMs of all banks read
+   word r at A+1, because r arrives on ``hwdata`` only in the data phase. The
+   shadow registers load at A+2, and ``hreadyout`` is low in the first cycle of
+   the data phase so that no other access meets the read.
+3. The switch request rises at A+3, once the shadow registers hold the whole
+   response. It is synchronized into the ``clk`` domain, where it arms the
+   switch.
+4. Every active register copies its shadow register at the edge on which the
+   first valid marked word after arming enters ``pre``. All four phases of that
+   word, and every later word, use the new response.
+5. The ``clk`` side raises the acknowledge. The ``hclk`` side then drops the
+   request, and the ``clk`` side drops the acknowledge. PENDING clears, ACTIVE
+   shows r and LOADED is set only once the synchronized acknowledge has returned
+   to zero, so that a new CTRL write can never meet the old acknowledge.
+
+A CTRL write while PENDING or CLK_RESET is set is refused with an ERROR
+response and has no other effect.
+
+If the request rises at ``hclk`` edge R, let D1 be the first ``clk`` edge after R
+and D2 the next one. The first word that uses the new response is the first word
+with ``adc_valid`` and ``adc_marker`` high that is sampled at D2 or later. This
+holds exactly in RTL simulation. In silicon the synchronizer can take one
+``clk`` edge more. On the ``clk`` side, a word switches when the synchronized
+request is high, the acknowledge is low, and the word in ``in`` is valid and
+marked. The acknowledge is set at that edge and cleared once the synchronized
+request is low. The ``clk`` domain's reset clears the acknowledge and the active
+registers, and takes priority over a switch at the same edge.
+
+Restore after a sample clock reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of the ``clk`` domain alone clears the active registers but not the
+shadows. The AHB side restores the response, so that the filter never runs on
+zero coefficients while STATUS reports a response.
+
+At every ``hclk`` edge at which CLK_RESET is 1, the AHB side sets PENDING and
+marks a restore if LOADED is 1 or a switch is under way from its data phase on
+(response taken, shadows loading, request high, or the acknowledge not yet
+returned to zero). Once CLK_RESET is 0 and no switch is under way, the request
+is raised again for the response in the shadow registers. The handshake then
+runs as in step 5, and PENDING clears only when that restore completes. A
+handshake that completes during the reset (the acknowledge was cleared by the
+reset rather than dropped) updates ACTIVE and LOADED but leaves PENDING set.
+
+The words between the end of the reset and the restore are filtered with zero
+coefficients and give zero output. A switch that was in flight ends with its own
+response active, whichever way it had gone when the reset came.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain contents
+   * - ``clk``
+     - 0.941 ns (1.0625 GHz)
+     - datapath, active registers, switch control
+   * - ``hclk``
+     - 4.0 ns (250 MHz)
+     - AHB slave, register file, SRAMs, shadow registers
+
+The two clocks are asynchronous to each other.
+
+``rst_n`` resets the ``clk`` domain. It is asserted asynchronously and passes
+through ``bwl_reset_sync``: two flip-flops cleared asynchronously by ``rst_n``,
+followed by two plain flip-flops. The plain pair makes the assertion synchronous
+as well, so every register sees the reset on the same edge. The internal reset
+is active from the second ``clk`` edge after ``rst_n`` falls, so registers clear
+at the third, and it is released at the fourth ``clk`` edge at which ``rst_n`` is
+high. Every other flip-flop of the domain uses it synchronously.
+
+The ``clk`` domain's reset state reaches ``hclk`` as STATUS.CLK_RESET through the
+same structure clocked by ``hclk``: two flip-flops set asynchronously by
+``rst_n`` and never cleared by ``hresetn``, then two plain flip-flops. CLK_RESET
+rises at the second ``hclk`` edge after ``rst_n`` falls and falls at the fourth
+``hclk`` edge at which ``rst_n`` is high. Because four ``hclk`` cycles are longer
+than four ``clk`` cycles, the ``clk`` domain has always left reset when CLK_RESET
+falls.
+
+``hresetn`` resets the ``hclk`` domain. It follows the AMBA convention, is
+released synchronously to ``hclk``, and is timed like any AHB input. The
+registers that it clears use it synchronously.
+
+A power-up reset is both resets together. The ``hclk`` domain takes it at every
+edge at which ``hresetn`` is sampled low while CLK_RESET is 1. Any overlap of the
+two resets therefore acts as a power-up, whichever came first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Event
+     - Effect
+   * - power-up (both resets)
+     - All that either reset clears, and in addition PENDING, the restore mark,
+       the switch request, the acknowledge synchronizer, CTRL, ACTIVE and
+       LOADED, which clear only here. No response is active. The shadow
+       registers and SRAMs have no reset and hold no response.
+   * - ``rst_n`` alone
+     - History, ``in`` registers, every valid and marker bit, the ``out``
+       registers, the acknowledge and the active registers clear to zero.
+       Pipeline data registers from ``pre`` to ``rnd`` have no reset. Words are
+       discarded until the internal reset is released. CTRL writes are refused
+       while CLK_RESET is 1. The response is restored as described above.
+   * - ``hresetn`` alone
+     - Only the bus state clears (data phase, wait state, error response and
+       read data). A CTRL write whose data phase is cut by ``hresetn`` before
+       A+1 is cancelled and its PENDING clears. From A+1 on, the SRAM read,
+       shadow load and request go ahead. The shadow registers are never loaded
+       by ``hresetn``, and their clock gate never opens for it. The filter keeps
+       running.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+     - Delay bound
+   * - switch request
+     - ``hclk``
+     - ``clk``
+     - two-flip-flop synchronizer
+     - 0.941 ns
+   * - shadow registers through the Booth encoder
+     - ``hclk``
+     - ``clk`` active registers
+     - qualified by the synchronized request
+     - 4.0 ns
+   * - switch acknowledge
+     - ``clk``
+     - ``hclk``
+     - two-flip-flop synchronizer
+     - 0.941 ns
+   * - ``rst_n``
+     - port
+     - ``clk`` and ``hclk``
+     - reset synchronizers described above
+     - 0.941 ns
+
+The shadow registers are stable from A+2, and the earliest ``clk`` edge that can
+copy them comes two ``clk`` cycles after the request rises at A+3. The 4.0 ns
+bound therefore leaves at least 1.88 ns of margin. ACTIVE is written in the
+``hclk`` domain from CTRL and does not cross.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``hclk``
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 0.941 ns
+     - 4.0 ns
+     - 0
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+
+``test_mode`` bypasses both reset synchronizers, so that the ``clk`` domain's
+reset and CLK_RESET follow ``rst_n`` directly. ``rst_n`` and ``hresetn`` are held
+high during shift.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Every flip-flop except those of the synchronizers becomes a mux-D scan
+flip-flop. The RTL has plain flip-flops. The flow swaps them after the
+floorplan and stitches them by location after global placement into eight
+chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the ``clk``
+flip-flops and are of equal length within one flip-flop. Chain 7 holds the
+``hclk`` flip-flops. In the RTL, ``scan_out`` is tied to zero.
+
+Clock gates are placed for the ``in`` and history registers (``adc_valid`` or
+reset), each pipeline stage (the valid in front of it, and reset where the stage
+has reset registers), each multiplier (``pre_valid``), the shadow registers
+(their load only), the active registers (switch or reset) and the AHB registers
+(their write enables). A gated register sees a synchronous reset only on a clock
+edge, so every gate in front of a reset register includes its domain's reset in
+the enable (power-up for the registers that clear only at power-up, never
+``hresetn`` alone). ``scan_en`` is the test enable of every gate.
+
+A scan test destroys the register state and can write the SRAMs, so it is
+followed by a power-up reset and a reload of the coefficients.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 1.5:1 rectangle with the northeast corner removed, 30% of the
+width by 40% of the height, for the channel's trigger block. The notch is 12% of
+the bounding box. Utilization at the start is 53% of the notched core, counting
+cells, tap cells and macros.
+
+The size is derived from the first synthesis at the chosen TAPS and frozen at
+RTL freeze:
+
+1. S is the standard-cell area of the synthesized netlist, with every
+   flip-flop counted at the area of the scan flip-flop that replaces it.
+2. M is the SRAM area, NB times 87.78 um\ :sup:`2` (each ``fakeram7_64x28`` is
+   14.63 um by 6.00 um).
+3. The notched core area is A = (S + M) / 0.53.
+4. The core's bounding box is A / 0.88, with height H = sqrt(A / (0.88 x 1.5))
+   and width W = 1.5 H. The notch is 0.3 W by 0.4 H.
+5. W and H are rounded up to whole rows and sites, and the die adds the
+   floorplan script's margin on every side.
+
+Utilization is measured after the scan swap and tap insertion, and must lie
+between 52% and 53%. The frozen outline then joins the specification's limits.
+
+.. list-table:: Outline (to be measured at the first synthesis)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - TAPS
+     - to be measured
+   * - S, standard cells with scan flip-flops
+     - to be measured
+   * - M, SRAMs
+     - to be measured (351.1 um\ :sup:`2` at NB = 4, 438.9 um\ :sup:`2` at NB = 5)
+   * - A, notched core
+     - to be measured
+   * - core W by H, notch
+     - to be measured
+   * - die
+     - to be measured
+   * - run
+     - to be named
+
+Placement
+~~~~~~~~~
+
+The data flows from west to east.
+
+* West band: ``in`` and the history registers, centred on the ADC pins.
+* Array: four phase rows, one above the other, each with its pre-adders and
+  multipliers in tap order. The active register of tap j is placed in column j
+  between the middle two rows, so its broadcast to the four phases is short.
+  Rows that lie below the notch continue east under it, so the array fills the
+  notched core at an even density. At placement, the density of each region
+  must lie within 10 percentage points of the whole core's.
+* East column, below the notch: ``cpa``, ``rnd`` and the ``out`` registers
+  against the east edge. The trees of the upper rows run south-east to reach it.
+* South band: the AHB slave, the shadow registers and the SRAMs. The SRAMs are
+  placed against the south edge. Their pins lie on M4 along one 6.00 um edge,
+  and that edge faces the logic.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - west
+     - ``adc_data``, ``adc_valid``, ``adc_marker``
+     - M4, M6
+   * - east, below the notch
+     - ``out_data``, ``out_valid``, ``out_marker``
+     - M4, M6
+   * - south
+     - AHB-Lite, ``clk``, ``rst_n``, ``hclk``, ``hresetn``, scan and test
+     - M5, M7
+
+Signals are routed on M1 to M7. No signal or clock net uses M8 or M9.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, straps on M5 and M6, and a mesh on M8 and M9. The
+block's supply pins (``VDD`` and ``VSS``) are on M9. The static IR drop must stay
+within 3% of the supply on each rail, with 1.5 mW counted for each SRAM. The
+chip's grid and the block's drops add, so the 3% is shared. The block's own
+drop, fed at its M9 pins, is held to 1% in the project's sign-off configuration,
+and 2% is left to the chip's grid down to those pins.
+
+Clocking
+--------
+
+The ``clk`` tree is rooted at the ``clk`` pin on the south edge below the middle
+of the array, with its trunk on M6 and M7. The ``in`` and ``out`` registers must
+arrive within 30 ps of the mean arrival at the port registers, and clock pins
+must have a slew of at most 60 ps at the typical corner. Clock gates sit at the
+leaves, next to the registers that they drive.
+
+The ``hclk`` tree is rooted at the ``hclk`` pin on the south edge next to the AHB
+slave, and it drives the AHB registers, the shadow registers and the SRAM clock
+pins. In shift mode both trees run at 10 ns.
+
+Budgets
+-------
+
+All budgets hold at SS, 0.63 V, 100 C with 5% on-chip variation, early and late,
+on cells and nets. Setup uncertainty is 28 ps and hold uncertainty 8 ps. Port
+delays are counted from the mean clock arrival at the port registers.
+
+A path's budget is its period less the uncertainty and the delay outside the
+block. The 5% late derate stretches the path's own delay, so the path (clock to
+output or input buffer, logic, wire and setup) must fit into the budget divided
+by 1.05. The offset of a port register from the mean arrival (at most 30 ps)
+and the derate of the clock tree come off the remainder, and are measured once
+the tree is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Period (ps)
+     - Outside delay (ps)
+     - Budget (ps)
+     - Path delay at 5% derate (ps)
+   * - ``adc_*`` to ``in`` registers
+     - 941
+     - 375
+     - 538
+     - 512
+   * - ``out`` registers to ``out_*``
+     - 941
+     - 470
+     - 443
+     - 421
+   * - register to register, each stage
+     - 941
+     - none
+     - 913
+     - 869
+   * - AHB inputs to ``hclk`` registers
+     - 4000
+     - 1800
+     - 2172
+     - 2068
+   * - ``hclk`` registers to AHB outputs
+     - 4000
+     - 1800
+     - 2172
+     - 2068
+   * - every port in shift mode
+     - 10000
+     - 3000
+     - 6972
+     - 6640
+
+The minimum outside delay is zero at every port, so hold is met by the paths
+inside the block with 8 ps of uncertainty. Hold is checked at SS and FF.
+
+SLVT cells may be at most 32% of all cells, and LVT is the base flavour. The
+SRAM's only timing view is typical, so SS and FF timing at its pins is an
+estimate, and the sign-off command derates it by 10%.
+
+Tap count
+---------
+
+Tap count moves the size most. The estimate is 50,000 cells as placed, and 16
+taps are planned. The first synthesis is run at every even TAPS from 14 to 20,
+and each netlist is taken through global placement. TAPS is set to the value
+whose placed cell count (fill, decap and tap cells excluded) lies nearest
+50,000, the smaller value on a tie. It is set once, before the outline is
+frozen.
+
+.. list-table:: Tap count selection (to be measured at the first synthesis)
+   :header-rows: 1
+
+   * - TAPS
+     - Synthesized cells
+     - Placed cells
+     - Cell area (um²)
+     - Run
+   * - 14
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be named
+   * - 16
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be named
+   * - 18
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be named
+   * - 20
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be named
+
+Checks
+------
+
+The sign-off command judges simulation, equivalence, crossings, timing in both
+modes at SS and FF, layout, power grid, IR drop, DRC and LVS. The targets that it
+does not measure are covered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Checked by
+   * - latency
+     - 7 cycles on every word, at most 10
+     - every testbench run (figures ``bench_min_latency_cycles`` and
+       ``bench_max_latency_cycles``)
+   * - throughput
+     - 4 samples per cycle
+     - the sustained workload run (figure ``bench_samples_per_cycle``)
+   * - stage table
+     - no stage negative at SS
+     - the project's stage table script on the routed database
+   * - SLVT share
+     - at most 32% of cells
+     - the project's script on the final netlist
+   * - utilization
+     - 53% of the notched core
+     - the project's floorplan check
+   * - scan
+     - eight chains that shift
+     - the project's scan shift simulation
+   * - reset
+     - no control output unknown after reset
+     - the project's four-state simulation
+
+Every testbench run prints ``FIGURE latency_cycles`` with the latency that it
+measured, and fails if any word differs from 7. The workload run also prints
+``FIGURE samples_per_cycle``. The sign-off command takes the minimum and maximum
+over the runs, and the specification's goals bound the maximum to 10, the
+spread to 0 and the throughput to at least 4.
