@@ -140,12 +140,12 @@ Clocks and resets
      - 4.0 ns (250 MHz) in functional mode, 10 ns in shift, asynchronous to
        ``clk``
    * - ``rst_n``
-     - asserted at any time, released at any time; it is synchronized inside
+     - asserted and released at any time, because it is synchronized inside
    * - ``hresetn``
      - synchronous to ``hclk``, timed like the other AHB inputs
 
 The block was closed with 28 ps of setup and 8 ps of hold uncertainty and 5%
-on-chip variation, to these port budgets at SS:
+on-chip variation, to the following port budgets at SS.
 
 .. list-table::
    :header-rows: 1

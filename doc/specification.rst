@@ -9,12 +9,11 @@ returns one word of four 12-bit filtered samples, seven cycles later. The
 coefficients of 64 responses, brick-wall and linear-phase Gaussian-step
 approximations of Bessel-Thomson, are kept in SRAM. You select a response
 through an AHB-Lite register port, and the filter switches to it on a marked
-block boundary without a change of latency. The chip contains four instances,
-one per channel, and each is hardened as one flat ASAP7 block.
+block boundary without a change of latency. The filter is hardened once as one
+flat ASAP7 block, and the chip contains four instances of it, one per channel.
 
 What is seen at the ports and registers, cycle by cycle, is given in
-*Bandwidth-limit filter interface*. This document gives the function, the
-structure and the physical plan.
+*Bandwidth-limit filter interface*.
 
 Function
 --------
@@ -24,7 +23,10 @@ Samples and words
 
 Sample n of the stream is x[n]. ADC word m carries x[4m+p] for phase p = 0 to 3
 in bits 10p+9 to 10p of ``adc_data``, so phase 0 holds the oldest sample of the
-word. Output word m carries y[4m+p] in bits 12p+11 to 12p of ``out_data``.
+word. Output word m carries y[4m+p] in bits 12p+11 to 12p of ``out_data``. Each
+phase has its own adder tree and sees every sample of the window, which is the
+polyphase split of *FPGA Polyphase Filter Bank Study & Implementation*, section
+"Polyphase Filter Banks", applied to a single-rate filter.
 
 Only words with ``adc_valid`` high belong to the stream. A word with
 ``adc_valid`` low does not enter the history, and its output slot has
@@ -227,7 +229,7 @@ The ``csa`` stage takes six 3:2 levels at 14, 16 and 18 taps and would take seve
 at 20 taps. At 20 taps the last 3:2 level is moved into ``cpa``, in front of the
 carry-propagate adder, so that ``csa`` never holds more than six levels. The
 stage budget in `Budgets`_ is the limit for every stage, and the stage table
-proves it.
+shows whether it is met.
 
 Latency
 ~~~~~~~
@@ -299,7 +301,7 @@ Restore after a sample clock reset
 
 A reset of the ``clk`` domain alone clears the active registers but not the
 shadows. The AHB side restores the response, so that the filter never runs on
-zero coefficients while STATUS reports a response.
+zero coefficients while STATUS reports a response with PENDING clear.
 
 At every ``hclk`` edge at which CLK_RESET is 1, the AHB side sets PENDING and
 marks a restore if LOADED is 1 or a switch is under way from its data phase on
@@ -310,8 +312,8 @@ runs as in step 5, and PENDING clears only when that restore completes. A
 handshake that completes during the reset (the acknowledge was cleared by the
 reset rather than dropped) updates ACTIVE and LOADED but leaves PENDING set.
 
-The words between the end of the reset and the restore are filtered with zero
-coefficients and give zero output. A switch that was in flight ends with its own
+The words between the end of the reset and the first switch after it are
+filtered with zero coefficients and give zero output. A switch that was in flight ends with its own
 response active, whichever way it had gone when the reset came.
 
 Clocks and resets
@@ -482,7 +484,7 @@ RTL freeze:
 
 1. S is the standard-cell area of the synthesized netlist, with every
    flip-flop counted at the area of the scan flip-flop that replaces it.
-2. M is the SRAM area, NB times 87.78 um\ :sup:`2` (each ``fakeram7_64x28`` is
+2. M is the SRAM area, NB times 87.78 um² (each ``fakeram7_64x28`` is
    14.63 um by 6.00 um).
 3. The notched core area is A = (S + M) / 0.53.
 4. The core's bounding box is A / 0.88, with height H = sqrt(A / (0.88 x 1.5))
@@ -503,7 +505,7 @@ between 52% and 53%. The frozen outline then joins the specification's limits.
    * - S, standard cells with scan flip-flops
      - to be measured
    * - M, SRAMs
-     - to be measured (351.1 um\ :sup:`2` at NB = 4, 438.9 um\ :sup:`2` at NB = 5)
+     - to be measured (351.1 um² at NB = 4, 438.9 um² at NB = 5)
    * - A, notched core
      - to be measured
    * - core W by H, notch
@@ -566,9 +568,9 @@ Clocking
 --------
 
 The ``clk`` tree is rooted at the ``clk`` pin on the south edge below the middle
-of the array, with its trunk on M6 and M7. The ``in`` and ``out`` registers must
-arrive within 30 ps of the mean arrival at the port registers, and clock pins
-must have a slew of at most 60 ps at the typical corner. Clock gates sit at the
+of the array, with its trunk on M6 and M7. The clock must reach every ``in`` and
+``out`` register within 30 ps of the mean arrival at those registers, and every
+clock pin with a slew of at most 60 ps at the typical corner. Clock gates sit at the
 leaves, next to the registers that they drive.
 
 The ``hclk`` tree is rooted at the ``hclk`` pin on the south edge next to the AHB
@@ -701,7 +703,7 @@ does not measure are covered as follows.
      - at most 32% of cells
      - the project's script on the final netlist
    * - utilization
-     - 53% of the notched core
+     - 52% to 53% of the notched core
      - the project's floorplan check
    * - scan
      - eight chains that shift
@@ -709,6 +711,10 @@ does not measure are covered as follows.
    * - reset
      - no control output unknown after reset
      - the project's four-state simulation
+
+The stage table gives, for each of the seven stages, the worst setup slack at
+SS over the paths that end at that stage's registers, and one more row for the
+paths from the ``out`` registers to ``out_*``.
 
 Every testbench run prints ``FIGURE latency_cycles`` with the latency that it
 measured, and fails if any word differs from 7. The workload run also prints
