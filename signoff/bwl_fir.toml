@@ -1,0 +1,59 @@
+include = "signoff/bwl_fir.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/bwl_fir.v"
+def = "build/flow/final/bwl_fir.def"
+gds = "build/flow/final/bwl_fir.gds"
+
+# Hold the block's own static drop, fed at its M9 pins, to 1%, so that 2% of the 3% rail budget is left to the chip's grid.
+# A goal carries it because the locked limits already set ir_drop_pct, which no other file may change.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bwl_fir_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bwl_fir_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+# Reset first, because test mode bypasses its synchronizer
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode drives the sample clock reset straight from rst_n, and the tester holds rst_n steady while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously; two flip-flops with an asynchronous clear release it in the sample clock domain, and two with an asynchronous set carry it into the bus clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.switch_request*"]
+reason = "the switch request is a level held until the acknowledge returns, sampled by a two-flop synchronizer on the sample clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*coef_shadow*"]
+reason = "the shadow registers are loaded before the request rises and hold until the acknowledge falls; the active registers copy them only on the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_switch.switch_ack*"]
+reason = "the acknowledge is a level held until the request falls, sampled by a two-flop synchronizer on the bus clock"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops are swapped in after the floorplan and stitched after global placement, so the synthesized netlist has the scan ports unconnected"
