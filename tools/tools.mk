@@ -1,0 +1,30 @@
+# Tool commands
+
+SYNTH_TOOL = gatesyn
+LAYOUT_TOOL = laypnr
+SIMULATOR = poppy
+EQUIVALENCE_TOOL = eqcheck
+
+# Layout tool, for flows that take OpenROAD's executable
+LAYOUT_EXE = $(shell command -v $(LAYOUT_TOOL))
+
+# Simulator, four-state and compiled two-state
+SIMULATE = $(SIMULATOR) sim
+VERILATE = $(SIMULATOR) verilate
+
+# Synthesis
+RTL ?= $(wildcard rtl/*.sv)
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/bwl_fir.v
+SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL) constraints/bwl_fir_func.sdc
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) $(TAPS) $(SYNTH_DIR) $(THREADS) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Equivalence of a netlist with the RTL, run in folder DIR:
+# $(call prove_equivalence,NETLIST,DIR)
+EQUIVALENCE_WALL_S ?= 1800
+prove_equivalence = python3 tools/eqcheck_job.py --netlist $(1) --synth-dir $(SYNTH_DIR) --out $(2) \
+	--taps $(TAPS) --threads $(THREADS) --wall $(EQUIVALENCE_WALL_S) $(RTL) \
+	&& cd "$$(realpath $(2))" && $(EQUIVALENCE_TOOL) --config job.yaml
