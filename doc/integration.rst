@@ -9,8 +9,8 @@ same views and are instantiated with no parameter override.
 Status
 ------
 
-No view has been built yet, and none is signed off. The Makefile produces every
-view below from a clean checkout, and each will be handed over only from a
+No view has been built yet, and none is signed off. ``make views`` builds every
+view below from a clean checkout, and the views are handed over only from a
 routed database. Until one whole sign-off run passes, the README says that the
 block is not signed off, and ``signoff/pending`` lists every open item with its
 figure. The figures that this document leaves open are measured from the first

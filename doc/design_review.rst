@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, and
+again after its fixes. Each row gives a case that failed on the plan, its
+severity, the fix now in the specification, and the test or run that covers it.
+Rows DR-1 to DR-10 come from the first review and R2-1 to R2-4 from the second.
+The cell counts, densities and slacks in the failing cases are estimates from
+cell tables, not runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The clock gates close while the stream is idle. If ``rst_n`` is then
+       asserted, the gated history, stage, output and active registers get no
+       edge and keep their values, so the first words after the reset use old
+       history and the old response.
+     - high
+     - Every clock gate's enable includes its domain's reset.
+     - ``+test=clk_reset`` (reset after 12 or more idle cycles, output against
+       the model from zero history), and sign-off gate simulation from random
+       and all-ones starts
+   * - DR-2
+     - The SRAM read is synchronous and r arrives on ``hwdata`` only at the end
+       of the data phase, so the shadows cannot load in the cycle in which the
+       request rises. A marked word copies the old response while STATUS shows
+       r. A second CTRL write right behind the first is accepted.
+     - high
+     - PENDING is set at A, the SRAMs read at A+1, the shadows load at A+2 and
+       the request rises at A+3. The CTRL write has one wait state.
+     - ``+test=collisions`` (markers on every word, exact first word on the new
+       response, back-to-back CTRL writes)
+   * - DR-3
+     - ``hresetn`` alone clears STATUS and the request. STATUS reads the reset
+       value while the filter runs response 9, and a switch in flight completes
+       or not depending on when a marked word comes. A CTRL write after the
+       reset can rewrite the shadows while the ``clk`` side is armed.
+     - high
+     - ``hresetn`` alone clears only the bus state. The request, PENDING, the
+       acknowledge synchronizer, STATUS and LOADED clear only at power-up.
+     - ``+test=bus_reset`` (``hresetn`` pulsed with no switch and at each step
+       of a switch)
+   * - DR-4
+     - ``rst_n`` alone just after a switch has copied. Depending on whether
+       ``hclk`` sampled the acknowledge, PENDING clears over zero coefficients
+       or the switch runs again. STATUS can report a response over zero
+       coefficients.
+     - medium
+     - After a ``clk`` domain reset the AHB side marks a restore and requests
+       the shadows' response again. The restore is also marked for a first
+       switch in flight, while LOADED is still 0.
+     - ``+test=clk_reset`` (``rst_n`` pulsed in steady traffic and at each step
+       of a switch)
+   * - DR-5
+     - CLK_RESET comes through a plain synchronizer that ``hresetn`` clears. A
+       CTRL write in the two cycles after ``rst_n`` falls gets OKAY and is
+       lost, and the first CTRL write after ``hresetn`` gets ERROR while the
+       ``clk`` domain runs.
+     - low
+     - CLK_RESET comes from flip-flops set by ``rst_n`` and never cleared by
+       ``hresetn`` (retimed by R2-3). A CTRL write accepted before CLK_RESET
+       rises keeps its request through the reset.
+     - ``+test=clk_reset`` and ``+test=bus_reset`` (CTRL write in the first
+       ``hclk`` cycle after each reset changes)
+   * - DR-6
+     - A 25-bit carry-save product sign-extended into the sum is wrong when both
+       vectors have bit 24 set. All samples -512 with c[0] = -3585 give -2048
+       instead of 1793. No coefficient below 2048 in magnitude shows it.
+     - medium
+     - Pairs at the sum width, or inverted sign bits with one correction
+       constant in each phase tree.
+     - ``+test=random`` (random coefficients over the whole 14-bit range, -8192
+       and 8191, and the case above) and ``+test=directed`` (ties, saturation
+       and the case above, against the model's files)
+   * - DR-7
+     - PENDING clears on the acknowledge while the synchronized acknowledge is
+       still high. A second CTRL write is accepted, PENDING clears again on the
+       stale acknowledge, and a third write rewrites the shadows while the
+       second is armed.
+     - low
+     - PENDING and STATUS change only once the synchronized acknowledge has
+       returned to zero.
+     - ``+test=collisions`` (three CTRL writes as fast as the port accepts
+       them)
+   * - DR-8
+     - The block's sign-off feeds its grid at its own M9 pins, so it can use the
+       whole 3% and leave nothing for the chip's grid, though the drops add.
+     - medium
+     - The block's own drop is held to 1% in the project's sign-off
+       configuration, and 2% is left to the chip, as the integration notes
+       state.
+     - sign-off ir check with ``ir_drop_pct`` set to 1
+   * - DR-9
+     - At about 31,000 cells for 16 taps, the selection rule picks 20 taps. The
+       ``csa`` stage then reduces 20 rows in seven 3:2 levels, between -122 and
+       +182 ps of slack at SS, with five banks and 40 multipliers.
+     - medium
+     - Every even TAPS from 14 to 20 must close. At 20 taps the last 3:2 level
+       moves into ``cpa``, so ``csa`` keeps six levels.
+     - tap count table from the first synthesis, placed timing at the chosen
+       TAPS, and the stage table
+   * - DR-10
+     - The southeast region holds only the ``csa`` to ``out`` registers at about
+       11% density, and the rest of the core runs at about 64%.
+     - low
+     - Rows below the notch continue east under it, and only an east column
+       below the notch holds ``cpa``, ``rnd`` and ``out``. Each region stays
+       within 10 points of the core's density.
+     - the project's utilization script, by region, at placement
+   * - R2-1
+     - The reset term in the clock gate enables also opens the shadow gate on
+       ``hresetn``. The shadows reload from the SRAM output, which holds the
+       last word read, so after a read of another response a switch in flight
+       or a later restore copies the wrong coefficients.
+     - high
+     - The shadow gate's enable is the load alone. The shadows have no reset
+       and are never loaded by ``hresetn``.
+     - ``+test=bus_reset`` (coefficient reads of other responses cut by
+       ``hresetn``, then a restore that must bring back the active response)
+   * - R2-2
+     - ``hresetn`` cuts a CTRL write's data phase before A+1. No response is
+       taken and no request rises, but PENDING, which only power-up clears,
+       stays set, so every later CTRL write gets ERROR.
+     - medium
+     - A CTRL write abandoned at A+1 clears its PENDING. From A+1 on, the
+       read, shadow load and request go ahead.
+     - ``+test=bus_reset`` (``hresetn`` at each step of a CTRL write, then
+       CTRL, STATUS and a new CTRL write)
+   * - R2-3
+     - CLK_RESET comes straight from the flip-flops that ``rst_n`` sets
+       asynchronously, so it changes at any time in the ``hclk`` cycle. A CTRL
+       write near the fall of ``rst_n`` can get ERROR from one register and set
+       PENDING in another, so a refused write still switches, or an accepted
+       one never does.
+     - medium
+     - Two plain ``hclk`` flip-flops follow the asynchronous pair. CLK_RESET
+       rises at the second ``hclk`` edge after ``rst_n`` falls, and a write
+       accepted before that keeps its sequence.
+     - sign-off crossings check, and ``+test=clk_reset`` (CTRL writes close to
+       the fall of ``rst_n`` and in the first ``hclk`` cycle after it)
+   * - R2-4
+     - The ``clk`` domain's reset comes straight from the asynchronously cleared
+       pair, so its assertion reaches the ``out`` registers at any time in the
+       cycle. Some bits of an output word can clear and others not, with
+       ``out_valid`` still high.
+     - low
+     - Two plain ``clk`` flip-flops follow the asynchronous pair, so every
+       register clears on the same edge, the third after ``rst_n`` falls.
+     - sign-off crossings check, and ``+test=clk_reset`` (``rst_n`` in
+       mid-traffic at eight points of the ``clk`` cycle, output words checked
+       up to the clear)
