@@ -298,7 +298,7 @@ NB is 4 at 14 and 16 taps and 5 at 18 and 20 taps.
      - 0
      - power-up only
      - response of the last completed switch. It is the filter's response
-       while PENDING and CLK_RESET are 0.
+       while LOADED is 1 and PENDING and CLK_RESET are 0.
    * - STATUS.PENDING
      - 0
      - power-up only
@@ -306,8 +306,8 @@ NB is 4 at 14 and 16 taps and 5 at 18 and 20 taps.
    * - STATUS.LOADED
      - 0
      - power-up only
-     - a switch has completed since power-up. With LOADED at 0 the
-       coefficients are zero and the filter output is zero.
+     - a switch has completed since power-up. With LOADED and PENDING both
+       0, the coefficients are zero and the filter output is zero.
    * - STATUS.CLK_RESET
      - 1 while ``rst_n`` is low
      - follows ``rst_n``
@@ -403,7 +403,8 @@ Requests that meet
      - ERROR, no effect. This includes a restore after a ``clk`` domain reset.
    * - CTRL write while CLK_RESET is 1
      - ERROR, no effect.
-   * - CTRL write in the first two ``hclk`` cycles after ``rst_n`` falls
+   * - CTRL write whose address phase ends at the first or second ``hclk``
+       edge after ``rst_n`` falls
      - CLK_RESET is still 0, so the write is accepted with OKAY. Its sequence
        and request go on through the reset, the switch applies on the first
        valid marked word after the reset, and a restore of the same response
