@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, and
-again after its fixes. Each row gives a case that failed on the plan, its
+The architecture was reviewed against the requirements before any design work,
+and again after its fixes. Each row gives a case that failed on it, its
 severity, the fix now in the specification, and the test or run that covers it.
 Rows DR-1 to DR-10 come from the first review and R2-1 to R2-4 from the second.
 The cell counts, densities and slacks in the failing cases are estimates from
