@@ -1,0 +1,83 @@
+# Layout flow
+
+FLOW_DIR ?= $(BUILD)/flow
+FLOW_THREADS ?= 8
+FLOW_LOGS = $(FLOW_DIR)/logs
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Steps repair against FLOW_SDC; reports and checks read the functional
+# constraints
+FUNC_SDC = constraints/bwl_fir_func.sdc
+FLOW_SDC ?= $(FUNC_SDC)
+
+export PLATFORM_DIR FLOW_THREADS
+export FLOW_OUT = $(FLOW_DIR)
+export FLOW_NETLIST = $(SYNTH_NETLIST)
+
+FLOW_COMMON = flow/load.tcl flow/bands.tcl
+FLOW_INPUTS = $(FLOW_COMMON) $(FLOW_SDC) $(FUNC_SDC)
+
+# Run one stage with its log: $(call run_stage,SCRIPT,LOG,VARIABLES). PNR,
+# from tools/tools.mk, runs the layout tool on one script and exits.
+define run_stage
+	@test -n "$(PNR)" || { echo "flow: PNR is not set; tools/tools.mk names the layout tool" >&2; exit 1; }
+	mkdir -p $(FLOW_LOGS)
+	FLOW_SDC=$(FLOW_SDC) $(3) $(PNR) $(1) 2>&1 | tee $(FLOW_LOGS)/$(2).log
+endef
+
+.PHONY: floorplan pdn scan global place placed-picture
+.PHONY: ci-flow flow-checks flow-early script-checks
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn: $(FLOW_DIR)/2_pdn.odb
+scan: $(FLOW_DIR)/3_scan.odb
+global: $(FLOW_DIR)/4_global.odb
+place: $(FLOW_DIR)/5_place.def $(FLOW_DIR)/reports/5_place.summary
+
+$(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_INPUTS) $(SYNTH_NETLIST)
+	$(call run_stage,flow/floorplan.tcl,1_floorplan)
+
+$(FLOW_DIR)/2_pdn.odb: flow/pdn.tcl $(FLOW_INPUTS) $(FLOW_DIR)/1_floorplan.odb
+	$(call run_stage,flow/pdn.tcl,2_pdn)
+
+$(FLOW_DIR)/3_scan.odb: flow/scan_swap.tcl $(FLOW_INPUTS) $(FLOW_DIR)/2_pdn.odb
+	$(call run_stage,flow/scan_swap.tcl,3_scan)
+
+# Global placement with the chains stitched, which is as far as CI goes
+$(FLOW_DIR)/4_global.odb: flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(FLOW_INPUTS) $(FLOW_DIR)/3_scan.odb
+	$(call run_stage,flow/place.tcl,4_global,FLOW_STOP_AFTER_GLOBAL=1)
+
+$(FLOW_DIR)/5_place.def: flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(FLOW_INPUTS) $(FLOW_DIR)/3_scan.odb
+	$(call run_stage,flow/place.tcl,5_place)
+
+# Timing of a stage at SS and FF against the functional constraints
+$(FLOW_DIR)/reports/%.summary: $(FLOW_DIR)/%.odb flow/timing.tcl flow/report.tcl $(FLOW_INPUTS)
+	$(call run_stage,flow/timing.tcl,$*_timing,FLOW_SDC=$(FUNC_SDC) REPORT_STAGE=$* REPORT_TREE=$(if $(filter 5_place 4_global,$*),0,1))
+
+# Facts of a stage for the project's own checks
+$(FLOW_DIR)/%.json: $(FLOW_DIR)/%.odb flow/dump.tcl $(FLOW_INPUTS)
+	$(call run_stage,flow/dump.tcl,$*_dump,FLOW_SDC=$(FUNC_SDC) DUMP_STAGE=$*)
+
+# Constraints, supplies and macros of the globally placed design, then the
+# floorplan and scan targets
+flow-checks: $(FLOW_DIR)/4_global.odb $(FLOW_DIR)/3_scan.json $(FLOW_DIR)/4_global.json
+	$(call run_stage,flow/checks.tcl,4_global_checks,FLOW_SDC=$(FUNC_SDC) CHECK_STAGE=4_global)
+	python3 scripts/floorplan_check.py --start $(FLOW_DIR)/3_scan.json $(FLOW_DIR)/4_global.json
+	python3 scripts/utilization.py $(FLOW_DIR)/4_global.json --limits
+
+# Early sign-off of the globally placed design
+flow-early: $(FLOW_DIR)/4_global.odb
+	signoff run $(CONFIG) --early $(FLOW_DIR)/4_global.def --out $(BUILD)/so_early_flow
+
+ci-flow: flow-checks script-checks flow-early
+
+# The project's checks must fail on broken copies of a real input
+script-checks: $(FLOW_DIR)/3_scan.json $(FLOW_DIR)/4_global.json
+	python3 scripts/layout_cases.py --start $(FLOW_DIR)/3_scan.json \
+		--placed $(FLOW_DIR)/4_global.json --out $(BUILD)/layout_cases
+
+# Picture of the placed design for the run records
+placed-picture: $(FLOW_DIR)/5_place.def
+	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/placed_full.png PICTURE_WIDTH=1200 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+	convert $(FLOW_DIR)/placed_full.png -resize 640x -colors 32 PNG8:runs/placed.png
