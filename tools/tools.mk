@@ -5,12 +5,11 @@ LAYOUT_TOOL = laypnr
 SIMULATOR = poppy
 EQUIVALENCE_TOOL = eqcheck
 
-# Layout tool, for flows that take OpenROAD's executable
-LAYOUT_EXE = $(shell command -v $(LAYOUT_TOOL))
+# Layout tool on one script, ending with it
+PNR = $(LAYOUT_TOOL) -no_init -no_splash -exit
 
-# Simulator, four-state and compiled two-state
+# Four-state simulator, compiling and running at once
 SIMULATE = $(SIMULATOR) sim
-VERILATE = $(SIMULATOR) verilate
 
 # Synthesis
 RTL ?= $(wildcard rtl/*.sv)
