@@ -31,8 +31,8 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/so_mutants
 
-# Checks on every landing; flow/flow.mk adds the layout through global placement
-ci: bench eqcheck-synth early-synth
+# Checks on every landing, the layout through global placement included
+ci: bench eqcheck-synth early-synth ci-flow
 
 # Layout stages, filled in by flow/flow.mk
 -include flow/flow.mk
