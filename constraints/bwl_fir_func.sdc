@@ -71,7 +71,15 @@ set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {*
 # Hold does not apply across the asynchronous boundary at the synchronizer
 set_false_path -hold -from [get_clocks clk] -to [get_cells {*u_ack_sync.sync_first*}]
 
-# Scan outputs
-# The pins carry no functional data, so they get no outside delay, and only the wire from the last flip-flop of each chain is timed
-set_output_delay {*}$sample_clock 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$bus_clock 0 [get_ports {scan_out[7]}]
+# Scan ports, chains 0 to 6 on clk and chain 7 on hclk
+# They carry no functional data, so each gets a nominal 100 ps outside the block; the scan enable holds the inputs off
+set sample_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set sample_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$sample_clock -max 100 $sample_scan_in
+set_input_delay {*}$sample_clock -min 0 $sample_scan_in
+set_output_delay {*}$sample_clock -max 100 $sample_scan_out
+set_output_delay {*}$sample_clock -min 0 $sample_scan_out
+set_input_delay {*}$bus_clock -max 100 [get_ports {scan_in[7]}]
+set_input_delay {*}$bus_clock -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$bus_clock -max 100 [get_ports {scan_out[7]}]
+set_output_delay {*}$bus_clock -min 0 [get_ports {scan_out[7]}]
