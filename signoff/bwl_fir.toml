@@ -20,6 +20,14 @@ sdc = ["constraints/bwl_fir_func.sdc"]
 name = "shift"
 sdc = ["constraints/bwl_fir_shift.sdc"]
 
+# Scan ports in functional mode, where the specification gives them no budget. Each gets 100 ps outside
+# the block, so the ends of the chains are timed as port registers in this mode too.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
