@@ -11,7 +11,12 @@ set core [$block getCoreArea]
 
 # Hold each macro inside the core, fixed, on the placement grid and clear of
 # other macros and of rows
-set macros [lsearch -all -inline -command {apply {{inst} {[[$inst getMaster] isBlock]}}} [$block getInsts]]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
 foreach macro $macros {
     set name [$macro getName]
     set box [$macro getBBox]

@@ -25,13 +25,12 @@ define run_stage
 	FLOW_SDC=$(FLOW_SDC) $(3) $(PNR) $(1) 2>&1 | tee $(FLOW_LOGS)/$(2).log
 endef
 
-.PHONY: floorplan pdn scan global place placed-picture
+.PHONY: floorplan pdn scan place placed-picture
 .PHONY: ci-flow flow-checks flow-early script-checks
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
 scan: $(FLOW_DIR)/3_scan.odb
-global: $(FLOW_DIR)/4_global.odb
 place: $(FLOW_DIR)/5_place.def $(FLOW_DIR)/reports/5_place.summary
 
 $(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_INPUTS) $(SYNTH_NETLIST)
@@ -43,12 +42,12 @@ $(FLOW_DIR)/2_pdn.odb: flow/pdn.tcl $(FLOW_INPUTS) $(FLOW_DIR)/1_floorplan.odb
 $(FLOW_DIR)/3_scan.odb: flow/scan_swap.tcl $(FLOW_INPUTS) $(FLOW_DIR)/2_pdn.odb
 	$(call run_stage,flow/scan_swap.tcl,3_scan)
 
-# Global placement with the chains stitched, which is as far as CI goes
-$(FLOW_DIR)/4_global.odb: flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(FLOW_INPUTS) $(FLOW_DIR)/3_scan.odb
-	$(call run_stage,flow/place.tcl,4_global,FLOW_STOP_AFTER_GLOBAL=1)
-
-$(FLOW_DIR)/5_place.def: flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(FLOW_INPUTS) $(FLOW_DIR)/3_scan.odb
+# Global placement, stitching, repair and legalization; 4_global is saved on
+# the way
+$(FLOW_DIR)/5_place.odb: flow/place.tcl flow/scan_stitch.tcl $(FLOW_INPUTS) $(FLOW_DIR)/3_scan.odb
 	$(call run_stage,flow/place.tcl,5_place)
+
+$(FLOW_DIR)/5_place.def: $(FLOW_DIR)/5_place.odb
 
 # Timing of a stage at SS and FF against the functional constraints
 $(FLOW_DIR)/reports/%.summary: $(FLOW_DIR)/%.odb flow/timing.tcl flow/report.tcl $(FLOW_INPUTS)
@@ -58,23 +57,23 @@ $(FLOW_DIR)/reports/%.summary: $(FLOW_DIR)/%.odb flow/timing.tcl flow/report.tcl
 $(FLOW_DIR)/%.json: $(FLOW_DIR)/%.odb flow/dump.tcl $(FLOW_INPUTS)
 	$(call run_stage,flow/dump.tcl,$*_dump,FLOW_SDC=$(FUNC_SDC) DUMP_STAGE=$*)
 
-# Constraints, supplies and macros of the globally placed design, then the
-# floorplan and scan targets
-flow-checks: $(FLOW_DIR)/4_global.odb $(FLOW_DIR)/3_scan.json $(FLOW_DIR)/4_global.json
-	$(call run_stage,flow/checks.tcl,4_global_checks,FLOW_SDC=$(FUNC_SDC) CHECK_STAGE=4_global)
-	python3 scripts/floorplan_check.py --start $(FLOW_DIR)/3_scan.json $(FLOW_DIR)/4_global.json
-	python3 scripts/utilization.py $(FLOW_DIR)/4_global.json --limits
+# Constraints, supplies and macros of the placed design, then the floorplan
+# and scan targets
+flow-checks: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/3_scan.json $(FLOW_DIR)/5_place.json
+	$(call run_stage,flow/checks.tcl,5_place_checks,FLOW_SDC=$(FUNC_SDC) CHECK_STAGE=5_place)
+	python3 scripts/floorplan_check.py --start $(FLOW_DIR)/3_scan.json $(FLOW_DIR)/5_place.json
+	python3 scripts/utilization.py $(FLOW_DIR)/5_place.json --limits
 
-# Early sign-off of the globally placed design
-flow-early: $(FLOW_DIR)/4_global.odb
-	signoff run $(CONFIG) --early $(FLOW_DIR)/4_global.def --out $(BUILD)/so_early_flow
+# Early sign-off of the placed design
+flow-early: $(FLOW_DIR)/5_place.def
+	signoff run $(CONFIG) --early $(FLOW_DIR)/5_place.def --out $(BUILD)/so_early_flow
 
 ci-flow: flow-checks script-checks flow-early
 
 # The project's checks must fail on broken copies of a real input
-script-checks: $(FLOW_DIR)/3_scan.json $(FLOW_DIR)/4_global.json
+script-checks: $(FLOW_DIR)/3_scan.json $(FLOW_DIR)/5_place.json
 	python3 scripts/layout_cases.py --start $(FLOW_DIR)/3_scan.json \
-		--placed $(FLOW_DIR)/4_global.json --out $(BUILD)/layout_cases
+		--placed $(FLOW_DIR)/5_place.json --out $(BUILD)/layout_cases
 
 # Picture of the placed design for the run records
 placed-picture: $(FLOW_DIR)/5_place.def

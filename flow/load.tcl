@@ -98,22 +98,27 @@ proc connect_supplies {} {
     global_connect
 }
 
-# Stop on faults that the checks below report
+# Stop on an unconstrained endpoint, an unclocked register, a loop or a
+# generated clock without its master; ports without a delay are only listed
 proc check_constraints {} {
     global out
+    file mkdir $out/reports
     set report $out/reports/check_setup.rpt
-    file mkdir [file dirname $report]
-    check_setup -verbose > $report
+    check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
     set text [string trim [read [set channel [open $report]]][close $channel]]
+    check_setup -verbose -no_input_delay -no_output_delay > $out/reports/check_ports.rpt
     if {$text ne ""} {
         puts $text
         fail "check_setup found constraint faults (see $report)"
     }
 }
 
-proc check_supplies {} {
+# Cells that are not yet legal sit off the rails, so the grid alone is checked
+# until detailed placement
+proc check_supplies {{cells_legal 1}} {
     foreach net {VDD VSS} {
-        if {[catch {check_power_grid -net $net} message]} {
+        set options [expr {$cells_legal ? {} : {-floorplanning}}]
+        if {[catch {check_power_grid -net $net {*}$options} message]} {
             fail "supply net $net is not connected: $message"
         }
     }

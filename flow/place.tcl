@@ -134,9 +134,6 @@ global_placement -incremental -timing_driven -density uniform -random_seed 1
 # Stitch the chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 save_stage 4_global
-if {[info exists ::env(FLOW_STOP_AFTER_GLOBAL)] && $::env(FLOW_STOP_AFTER_GLOBAL)} {
-    exit 0
-}
 
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement

@@ -165,13 +165,44 @@ if {$tie_net ne "NULL"} {
 }
 
 # Give scan_en its own tree: a root buffer at the pin and one leaf buffer for
-# each patch of about 32 enable pins. The port is under case analysis, so the
-# repair steps would otherwise leave it with all its loads.
+# each patch of up to 32 enable pins. Global placement has already buffered
+# the net for load, so those buffers go first, and every enable pin hangs on
+# the port net again.
 set enable_net [[$block findBTerm scan_en] getNet]
-set loads [lmap iterm [$enable_net getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "INPUT"} { continue }
-    set iterm
-}]
+set flattened 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach iterm [$enable_net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![regexp {^(BUF|HB)} $master]} {
+            continue
+        }
+        set branch [[$inst findITerm Y] getNet]
+        foreach load [$branch getITerms] {
+            if {[[$load getMTerm] getIoType] eq "INPUT"} {
+                $load disconnect
+                $load connect $enable_net
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $branch
+        incr flattened
+        set changed 1
+        break
+    }
+}
+set loads {}
+foreach iterm [$enable_net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+    }
+    if {[[$iterm getMTerm] getName] ne "SE"} {
+        fail "scan_en reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName], not a scan or gate enable"
+    }
+    lappend loads $iterm
+}
 set patch 10.0
 set patches {}
 foreach iterm $loads {
@@ -209,4 +240,4 @@ dict for {key iterms} $patches {
     }
 }
 connect_supplies
-puts "flow: scan_en drives [llength $loads] pins through $leaf_count leaf buffers"
+puts "flow: scan_en drives [llength $loads] pins through $leaf_count leaf buffers, $flattened placement buffers taken out"

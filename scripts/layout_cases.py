@@ -102,14 +102,15 @@ def chain_synchronizer(layout):
 
 
 def chains_unbalanced(layout):
-    # Take the second flip-flop of chain 0 out by joining its neighbours
-    by_si = {item["nets"].get("SI"): item for item in layout["instances"] if "SI" in item["nets"]}
-    head = by_si[layout["port_nets"]["scan_in[0]"]]
-    middle = by_si[head["nets"]["QN"]]
-    tail = by_si[middle["nets"]["QN"]]
-    tail["nets"]["SI"] = head["nets"]["QN"]
-    middle["master"] = "DFFHQNx1_ASAP7_75t_L"
-    del middle["nets"]["SI"]
+    # Take two flip-flops out of chain 0, each by joining its neighbours
+    for _ in range(2):
+        by_si = {item["nets"]["SI"]: item for item in layout["instances"] if "SI" in item["nets"]}
+        head = by_si[layout["port_nets"]["scan_in[0]"]]
+        middle = by_si[head["nets"]["QN"]]
+        tail = by_si[middle["nets"]["QN"]]
+        tail["nets"]["SI"] = head["nets"]["QN"]
+        middle["master"] = "DFFHQNx1_ASAP7_75t_L"
+        del middle["nets"]["SI"]
 
 
 def start_too_full(layout):
