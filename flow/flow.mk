@@ -3,7 +3,9 @@
 FLOW_DIR ?= $(BUILD)/flow
 FLOW_THREADS ?= 8
 FLOW_LOGS = $(FLOW_DIR)/logs
+FINAL_DIR = $(FLOW_DIR)/final
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
 
 # Steps repair against FLOW_SDC; reports and checks read the functional
 # constraints
@@ -25,13 +27,17 @@ define run_stage
 	FLOW_SDC=$(FLOW_SDC) $(3) $(PNR) $(1) 2>&1 | tee $(FLOW_LOGS)/$(2).log
 endef
 
-.PHONY: floorplan pdn scan place placed-picture
+.PHONY: floorplan pdn scan place cts route final views placed-picture
 .PHONY: ci-flow flow-checks flow-early script-checks
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
 scan: $(FLOW_DIR)/3_scan.odb
 place: $(FLOW_DIR)/5_place.def $(FLOW_DIR)/reports/5_place.summary
+cts: $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/reports/6_cts.summary
+route: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/reports/7_route.summary
+final: $(FINAL_DIR)/bwl_fir.gds $(FLOW_DIR)/reports/8_final.summary
+views: $(FINAL_DIR)/bwl_fir.lef $(FINAL_DIR)/bwl_fir_ss.lib $(FINAL_DIR)/bwl_fir_ff.lib
 
 $(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_INPUTS) $(SYNTH_NETLIST)
 	$(call run_stage,flow/floorplan.tcl,1_floorplan)
@@ -48,6 +54,37 @@ $(FLOW_DIR)/5_place.odb: flow/place.tcl flow/scan_stitch.tcl $(FLOW_INPUTS) $(FL
 	$(call run_stage,flow/place.tcl,5_place)
 
 $(FLOW_DIR)/5_place.def: $(FLOW_DIR)/5_place.odb
+
+# Clock trees, then setup and hold repair behind them
+$(FLOW_DIR)/6_cts.odb: flow/cts.tcl $(FLOW_INPUTS) $(FLOW_DIR)/5_place.odb
+	$(call run_stage,flow/cts.tcl,6_cts)
+
+# Global route, repair, fill and detailed route
+$(FLOW_DIR)/7_route.odb: flow/route.tcl $(FLOW_INPUTS) $(FLOW_DIR)/6_cts.odb
+	$(call run_stage,flow/route.tcl,7_route)
+
+# Final database, netlist and parasitics, then the GDS
+$(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(FINAL_DIR)/bwl_fir.def: flow/final.tcl $(FLOW_INPUTS) $(FLOW_DIR)/7_route.odb
+	$(call run_stage,flow/final.tcl,8_final)
+
+$(FINAL_DIR)/bwl_fir.gds: flow/merge_gds.py $(FINAL_DIR)/bwl_fir.def
+	$(PYTHON_EXE) flow/merge_gds.py --platform $(PLATFORM_DIR) --def $(FINAL_DIR)/bwl_fir.def --out $@ \
+		2>&1 | tee $(FLOW_LOGS)/gds.log
+
+# Views: the abstract, and Liberty at each corner from a session of its own.
+# The models are timed without the ports' driving cell, which write_timing_model
+# would count into every arc.
+VIEW_SDC = $(FINAL_DIR)/bwl_fir_views.sdc
+
+$(VIEW_SDC): $(FUNC_SDC)
+	mkdir -p $(FINAL_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(FINAL_DIR)/bwl_fir.lef: flow/views.tcl $(FLOW_DIR)/8_final.odb
+	$(call run_stage,flow/views.tcl,views_lef,VIEW_CORNER=lef)
+
+$(FINAL_DIR)/bwl_fir_%.lib: flow/views.tcl $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(VIEW_SDC)
+	$(call run_stage,flow/views.tcl,views_$*,VIEW_CORNER=$* FLOW_SDC=$(VIEW_SDC))
 
 # Timing of a stage at SS and FF against the functional constraints
 $(FLOW_DIR)/reports/%.summary: $(FLOW_DIR)/%.odb flow/timing.tcl flow/report.tcl $(FLOW_INPUTS)

@@ -20,11 +20,12 @@ proc read_physical_views {} {
 }
 
 # Both corners carry the SRAM's only view, which has no corners of its own.
-proc read_timing_views {} {
+proc read_timing_views {{corners {ss ff}}} {
     global platform
-    define_corners ss ff
+    define_corners {*}$corners
     set lib $platform/lib/NLDM
-    foreach {corner tag} {ss SS ff FF} {
+    foreach corner $corners {
+        set tag [string toupper $corner]
         foreach flavour {LVT SLVT} {
             foreach file [list \
                     asap7sc7p5t_AO_${flavour}_${tag}_nldm_211120.lib.gz \
@@ -74,10 +75,10 @@ proc open_stage {name} {
     read_db $out/$name.odb
 }
 
-# Open a saved stage with both corners and the constraints
-proc load_stage {name tree_built} {
+# Open a saved stage with its corners and the constraints
+proc load_stage {name tree_built {corners {ss ff}}} {
     global out
-    read_timing_views
+    read_timing_views $corners
     read_db $out/$name.odb
     read_constraints $tree_built
     set_wire_values
