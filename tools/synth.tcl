@@ -119,8 +119,9 @@ dict for {name value} $groups {
 close $summary
 puts "synth: [dict get $counts total] instances, SLVT [format %.1f $slvt_share]%, summary in $out_dir/summary.txt"
 
-# Stop on an SLVT share over the specification's 32%
-if {$slvt_share > 32.0} {
-  puts "synth: SLVT share [format %.1f $slvt_share]% is over 32%"
+# Stop on an SLVT share over the specification's limit
+set slvt_limit 32.0
+if {$slvt_share > $slvt_limit} {
+  puts "synth: SLVT share [format %.1f $slvt_share]% is over $slvt_limit%"
   exit 1
 }
