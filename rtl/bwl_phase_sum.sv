@@ -55,10 +55,87 @@ module bwl_phase_sum #(
   localparam int CSA_LEVELS = (LEVELS < CSA_LIMIT) ? LEVELS : CSA_LIMIT;
   localparam int CSA_ROWS = rows_at(CSA_LEVELS);
 
+  // Find the constant bits of the csa rows
+  // A bit that no operand can change gets no register. The multipliers leave
+  // sum bits 24 and up and carry bits 0 to 3 of every pair at zero, and the
+  // correction row is constant throughout. The result is {known, value}.
+  localparam logic [SW-1:0] SUM_ZERO = ~SW'(24'hff_ffff);
+  localparam logic [SW-1:0] CARRY_ZERO = ~SW'(25'h1ff_fff0);
+
+  function automatic logic [2*SW-1:0] csa_row_constant(int row);
+    logic [SW-1:0] known [ROWS];
+    logic [SW-1:0] value [ROWS];
+    logic [SW-1:0] zero [3];
+    logic [SW-1:0] one [3];
+    logic [SW-1:0] carry_zero;
+    logic [SW-1:0] carry_one;
+    logic [2*SW-1:0] state;
+    int rows;
+    int groups;
+    state = '0;
+    known[0] = '1;
+    value[0] = CORRECTION;
+    for (int j = 0; j < K; j++) begin
+      known[2*j+1] = SUM_ZERO;
+      value[2*j+1] = '0;
+      known[2*j+2] = CARRY_ZERO;
+      value[2*j+2] = '0;
+    end
+    rows = ROWS;
+    for (int l = 0; l < CSA_LEVELS; l++) begin
+      groups = rows / 3;
+      for (int g = 0; g < groups; g++) begin
+        for (int i = 0; i < 3; i++) begin
+          zero[i] = known[3*g+i] & ~value[3*g+i];
+          one[i] = known[3*g+i] & value[3*g+i];
+        end
+        carry_zero = majority(zero[0], zero[1], zero[2]);
+        carry_one = majority(one[0], one[1], one[2]);
+        known[2*g] = known[3*g] & known[3*g+1] & known[3*g+2];
+        value[2*g] = (value[3*g] ^ value[3*g+1] ^ value[3*g+2]) & known[2*g];
+        known[2*g+1] = ((carry_zero | carry_one) << 1) | SW'(1);
+        value[2*g+1] = carry_one << 1;
+      end
+      for (int r = 3 * groups; r < rows; r++) begin
+        known[r-groups] = known[r];
+        value[r-groups] = value[r];
+      end
+      rows = rows_after(rows);
+    end
+    for (int r = 0; r < rows; r++) begin
+      if (r == row) begin
+        state = {known[r], value[r]};
+      end
+    end
+    return state;
+  endfunction
+
+  function automatic int csa_index(int row, int bit_index);
+    logic [2*SW-1:0] state;
+    int count = 0;
+    int found = -1;
+    for (int r = 0; r < CSA_ROWS; r++) begin
+      state = csa_row_constant(r);
+      for (int b = 0; b < SW; b++) begin
+        if (r == row && b == bit_index) begin
+          found = count;
+        end
+        if (!state[SW+b]) begin
+          count++;
+        end
+      end
+    end
+    return (found < 0) ? count : found;
+  endfunction
+
+  localparam int CSA_BITS = csa_index(CSA_ROWS, 0);
+
   logic           clk_csa;
   logic           clk_cpa;
   logic           clk_rnd;
   logic [SW-1:0]  tree_input [ROWS];
+  logic [CSA_BITS-1:0] csa_next;
+  logic [CSA_BITS-1:0] csa_bits;
   logic [SW-1:0]  csa_rows [CSA_ROWS];
   logic [SW-1:0]  final_rows [2];
   logic [SW-1:0]  cpa_sum;
@@ -128,9 +205,22 @@ module bwl_phase_sum #(
     end
   end
 
-  // Register the csa rows
+  // Register the variable csa bits
+  for (genvar r = 0; r < CSA_ROWS; r++) begin : g_csa_row
+    localparam logic [2*SW-1:0] STATE = csa_row_constant(r);
+    for (genvar b = 0; b < SW; b++) begin : g_csa_bit
+      if (STATE[SW+b]) begin : g_constant
+        assign csa_rows[r][b] = STATE[b];
+      end else begin : g_variable
+        localparam int INDEX = csa_index(r, b);
+        assign csa_next[INDEX] = g_level[CSA_LEVELS-1].to[r][b];
+        assign csa_rows[r][b] = csa_bits[INDEX];
+      end
+    end
+  end
+
   always_ff @(posedge clk_csa) begin
-    csa_rows <= g_level[CSA_LEVELS-1].to;
+    csa_bits <= csa_next;
   end
 
   if (LEVELS > CSA_LEVELS) begin : g_late
