@@ -26,7 +26,8 @@ create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
 
 # Build both trees from their pins. Skew stays under 25 ps, so the port
 # registers lie within the specification's 30 ps of the mean arrival.
-clock_tree_synthesis -max_skew 25 -apply_ndr none
+set clock_buffers [lmap drive {2 3 4 6f 8 12 12f 16f 24} { string cat BUFx $drive _ASAP7_75t_L }]
+clock_tree_synthesis -max_skew 25 -apply_ndr none -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -34,7 +35,7 @@ foreach net [$block getNets] {
     set trunk 1
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getIoType] eq "INPUT" && ![regexp {^(BUF|CKINV|INV|ICG)} [[$inst getMaster] getName]]} {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT" && ![regexp {^(BUF|HB|CKINV|INV|ICG)} [[$inst getMaster] getName]]} {
             set trunk 0
             break
         }
@@ -69,7 +70,7 @@ proc register_leaves {clock_net} {
                 continue
             }
             set master [[[$iterm getInst] getMaster] getName]
-            if {[regexp {^(BUF|CKINV|INV)} $master]} {
+            if {[regexp {^(BUF|HB|CKINV|INV)} $master]} {
                 lappend pending [[[$iterm getInst] findITerm Y] getNet]
             } elseif {[regexp {^(SDF|DFF)} $master]} {
                 set feeds_registers 1

@@ -38,6 +38,11 @@ proc read_timing_views {{corners {ss ff}}} {
         }
         read_liberty -corner $corner $lib/fakeram7_64x28.lib
     }
+
+    # Keep repairs off the weakest cells, which crowd the pins, but leave the
+    # hold buffers free; keep scan and gate cells out of repairs entirely
+    set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* ICG* DFF* DHL* DLL*}
+    unset_dont_use {HB*}
 }
 
 # Wire values from the platform, plus the upper layers that it leaves without resistance

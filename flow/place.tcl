@@ -7,6 +7,36 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set bands [floorplan_bands]
 
+# Put a buffer at every port, so no port meets logic directly. The placer
+# leaves out ports under case analysis, which get one here; scan_en gets the
+# root of its own tree at stitching, and the clocks a tree.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set db [ord::get_db]
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    set net [[$block findBTerm $name] getNet]
+    if {$name in {clk hclk scan_en} || $net eq "NULL"} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {
+        expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]}
+    }]
+    if {[llength $loads] == 0 ||
+        [llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] ${name}_port_buffer]
+    set buffered [odb::dbNet_create $block ${name}_buffered]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    puts "flow: buffered port $name"
+}
+connect_supplies
+
 # Seed the named registers on a grid over their boxes. Regions would fence
 # every other cell out of them, so the registers are only placed at the start
 # and global placement then moves them and all the logic freely.

@@ -45,7 +45,7 @@ proc report_stage {name tree_built} {
             }
             if {$worst ne ""} {
                 puts $summary [format "%s %s %-10s worst %8.1f ps  total %10.1f ps  endpoints %d" \
-                    $corner [expr {$check eq "max" ? "setup" : "hold"}] $group $worst $total [llength $paths]]
+                    $corner [expr {$check eq "max" ? "setup" : "hold"}] [string map {" " _} $group] $worst $total [llength $paths]]
             }
         }
     }

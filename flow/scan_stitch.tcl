@@ -115,7 +115,13 @@ foreach flops $chains {
         set in_net [odb::dbNet_create $block "scan_in_$chain"]
         $in_term connect $in_net
     }
-    set previous $in_net
+    set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$in_buffer findITerm A] connect $in_net
+    [$in_buffer findITerm Y] connect $previous
+    set pin_box [[lindex [$in_term getBPins] 0] getBBox]
+    $in_buffer setLocation [$pin_box xCenter] [expr {round(1.0 * $dbu)}]
+    $in_buffer setPlacementStatus PLACED
     foreach inst $flops {
         if {[string match sync_* [lindex [split [$inst getName] .] end]]} {
             fail "chain $chain holds the synchronizer stage [$inst getName]"
@@ -203,41 +209,55 @@ foreach iterm [$enable_net getITerms] {
     }
     lappend loads $iterm
 }
-set patch 10.0
-set patches {}
-foreach iterm $loads {
-    set inst [$iterm getInst]
-    set key [list [expr {int([inst_x $inst] / ($patch * $dbu))}] [expr {int([inst_y $inst] / ($patch * $dbu))}]]
-    dict lappend patches $key $iterm
+# Put one buffer in front of each patch of pins, with at most size pins on
+# it, and return the buffers' inputs
+proc buffer_patches {pins patch size master prefix} {
+    global block dbu db
+    set patches {}
+    foreach iterm $pins {
+        set inst [$iterm getInst]
+        set key [list [expr {int([inst_x $inst] / ($patch * $dbu))}] [expr {int([inst_y $inst] / ($patch * $dbu))}]]
+        dict lappend patches $key $iterm
+    }
+    set inputs {}
+    set index 0
+    dict for {key iterms} $patches {
+        for {set start 0} {$start < [llength $iterms]} {incr start $size} {
+            set group [lrange $iterms $start [expr {$start + $size - 1}]]
+            set buffer [odb::dbInst_create $block [$db findMaster $master] "${prefix}_$index"]
+            set net [odb::dbNet_create $block "${prefix}_net_$index"]
+            [$buffer findITerm Y] connect $net
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $net
+                set sum_x [expr {$sum_x + [inst_x [$iterm getInst]]}]
+                set sum_y [expr {$sum_y + [inst_y [$iterm getInst]]}]
+            }
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            lappend inputs [$buffer findITerm A]
+            incr index
+        }
+    }
+    return $inputs
 }
+
+# Build the tree: leaves over 10 um patches, branches over 30 um patches, and
+# the root beside the pin
+set leaves [buffer_patches $loads 10.0 32 BUFx4_ASAP7_75t_L scan_enable_leaf]
+set branches [buffer_patches $leaves 30.0 12 BUFx8_ASAP7_75t_L scan_enable_branch]
 set trunk [odb::dbNet_create $block scan_enable_trunk]
+foreach iterm $branches {
+    $iterm connect $trunk
+}
 set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] scan_enable_root]
 [$root findITerm A] connect $enable_net
 [$root findITerm Y] connect $trunk
 set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 $root setLocation [$pin_box xCenter] [expr {round(6.5 * $dbu)}]
 $root setPlacementStatus PLACED
-set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
-set leaf_count 0
-dict for {key iterms} $patches {
-    for {set start 0} {$start < [llength $iterms]} {incr start 32} {
-        set group [lrange $iterms $start [expr {$start + 31}]]
-        set leaf [odb::dbInst_create $block $leaf_master "scan_enable_leaf_$leaf_count"]
-        set leaf_net [odb::dbNet_create $block "scan_enable_$leaf_count"]
-        [$leaf findITerm A] connect $trunk
-        [$leaf findITerm Y] connect $leaf_net
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $group {
-            $iterm disconnect
-            $iterm connect $leaf_net
-            set sum_x [expr {$sum_x + [inst_x [$iterm getInst]]}]
-            set sum_y [expr {$sum_y + [inst_y [$iterm getInst]]}]
-        }
-        $leaf setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $leaf setPlacementStatus PLACED
-        incr leaf_count
-    }
-}
 connect_supplies
-puts "flow: scan_en drives [llength $loads] pins through $leaf_count leaf buffers, $flattened placement buffers taken out"
+puts "flow: scan_en drives [llength $loads] pins through [llength $leaves] leaf and [llength $branches] branch buffers,\
+    $flattened placement buffers taken out"

@@ -223,9 +223,13 @@ def trace_chains(layout):
                 problems.append(f"chain {index} forks at net {net}")
                 break
             if not loads:
-                buffers = [inst for inst in by_input.get(net, []) if inst["nets"]["Y"] == out_net]
-                if not buffers and net != out_net:
-                    problems.append(f"chain {index} stops at net {net}, short of scan_out[{index}]")
+                buffers = by_input.get(net, [])
+                if any(inst["nets"]["Y"] == out_net for inst in buffers) or net == out_net:
+                    break
+                if not chain and len(buffers) == 1:
+                    net = buffers[0]["nets"]["Y"]
+                    continue
+                problems.append(f"chain {index} stops at net {net}, short of scan_out[{index}]")
                 break
             inst = loads[0]
             if inst["name"] in seen:

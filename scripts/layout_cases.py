@@ -103,9 +103,13 @@ def chain_synchronizer(layout):
 
 def chains_unbalanced(layout):
     # Take two flip-flops out of chain 0, each by joining its neighbours
+    by_input = {item["nets"]["A"]: item for item in layout["instances"] if "A" in item["nets"]}
+    first_net = layout["port_nets"]["scan_in[0]"]
+    if first_net in by_input:
+        first_net = by_input[first_net]["nets"]["Y"]
     for _ in range(2):
         by_si = {item["nets"]["SI"]: item for item in layout["instances"] if "SI" in item["nets"]}
-        head = by_si[layout["port_nets"]["scan_in[0]"]]
+        head = by_si[first_net]
         middle = by_si[head["nets"]["QN"]]
         tail = by_si[middle["nets"]["QN"]]
         tail["nets"]["SI"] = head["nets"]["QN"]
