@@ -45,64 +45,21 @@ foreach net [$block getNets] {
     }
 }
 
-# Hang each SRAM clock pin on the bus clock's register tree, through a buffer
-# of its own beside the pin. The buffer takes its input where the nearest
-# register leaf buffer does, so the SRAM is clocked at the level of the
-# registers, and the leaf keeps its load.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
-proc register_leaves {clock_net} {
-    set leaves {}
-    set pending [list $clock_net]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set feeds_registers 0
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
-                continue
-            }
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[regexp {^(BUF|HB|CKINV|INV)} $master]} {
-                lappend pending [[[$iterm getInst] findITerm Y] getNet]
-            } elseif {[regexp {^(SDF|DFF)} $master]} {
-                set feeds_registers 1
-            }
-        }
-        if {$feeds_registers && [driver_of $net] ne ""} {
-            lappend leaves $net
-        }
-    }
-    return $leaves
-}
-
-set leaves [register_leaves [[$block findBTerm hclk] getNet]]
-if {[llength $leaves] == 0} {
-    fail "the bus clock tree has no register leaf"
-}
+# Hang each SRAM clock pin on the bus clock tree through a buffer of its own
+# beside the pin, fed from the net that clocks its bank's shadow gate. The
+# tree builder clocks that gate ahead of the registers, so the SRAM samples
+# its inputs early, which eases its 50 ps of hold, while the 4 ns bus period
+# leaves its read path room.
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach sram $srams {
+    set gate_name [string map {u_sram.u_ram u_shadow_gate.u_icg} [$sram getName]]
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} {
+        fail "no shadow gate $gate_name beside [$sram getName]"
+    }
+    set feed [[$gate findITerm CLK] getNet]
     set pin [$sram findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
-    set best ""
-    set best_distance -1
-    foreach net $leaves {
-        lassign [[driver_of $net] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    set leaf_buffer [driver_of $best]
-    set feed [[$leaf_buffer findITerm A] getNet]
     set name "[string map {. _ \\ "" [ _ ] _} [$sram getName]]_clock"
     set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     set sram_net [odb::dbNet_create $block $name]
@@ -113,7 +70,7 @@ foreach sram $srams {
     set side [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
     $buffer setLocation [expr {$pin_x + $side * round(1.0 * $dbu)}] $pin_y
     $buffer setPlacementStatus PLACED
-    puts [format "flow: %s clock from %s, beside %s" [$sram getName] [$feed getName] [$leaf_buffer getName]]
+    puts "flow: [$sram getName] clock from [$feed getName], the net of $gate_name"
 }
 connect_supplies
 detailed_placement
@@ -127,6 +84,9 @@ estimate_parasitics -placement
 # chip's flat timing
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
+
+# Repair the slew of the hold buffers' wires
+repair_design
 detailed_placement
 check_placement -verbose
 save_stage 6_cts
