@@ -1,0 +1,7 @@
+run,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
+guides_fence,scratch synthesis at 16 taps,global placement (stopped),,,,,,,,layout_guides.rst
+guides_seed_062,scratch synthesis at 16 taps,placed,0.216,0,,,,3132,,layout_guides.rst
+guides_seed_uniform,scratch synthesis at 16 taps,placed,0.067,0,,,,3143,,layout_guides.rst
+route_1,17857 cells at 16 taps,final,0.219,0,0.0086,0,0,3180,19518,layout_first_route.rst
+route_2,17795 cells at 16 taps,final,0.173,0,-0.026,0,0,,,layout_first_route.rst
+route_3,17795 cells at 16 taps,final,0.165,0,0.0078,0,0,3187,19618,layout_first_route.rst
