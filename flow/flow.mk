@@ -28,7 +28,7 @@ define run_stage
 endef
 
 .PHONY: floorplan pdn scan place cts route final views placed-picture
-.PHONY: ci-flow flow-checks flow-early script-checks
+.PHONY: ci-flow flow-checks flow-early script-checks eqcheck-flow
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -53,7 +53,7 @@ $(FLOW_DIR)/3_scan.odb: flow/scan_swap.tcl $(FLOW_INPUTS) $(FLOW_DIR)/2_pdn.odb
 $(FLOW_DIR)/5_place.odb: flow/place.tcl flow/scan_stitch.tcl $(FLOW_INPUTS) $(FLOW_DIR)/3_scan.odb
 	$(call run_stage,flow/place.tcl,5_place)
 
-$(FLOW_DIR)/5_place.def: $(FLOW_DIR)/5_place.odb
+$(FLOW_DIR)/5_place.def $(FLOW_DIR)/5_place.v: $(FLOW_DIR)/5_place.odb
 
 # Clock trees, then setup and hold repair behind them
 $(FLOW_DIR)/6_cts.odb: flow/cts.tcl $(FLOW_INPUTS) $(FLOW_DIR)/5_place.odb
@@ -105,7 +105,11 @@ flow-checks: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/3_scan.json $(FLOW_DIR)/5_place
 flow-early: $(FLOW_DIR)/5_place.def
 	signoff run $(CONFIG) --early $(FLOW_DIR)/5_place.def --out $(BUILD)/so_early_flow
 
-ci-flow: flow-checks script-checks flow-early
+# Equivalence of the placed, scan-stitched netlist with the RTL
+eqcheck-flow: $(FLOW_DIR)/5_place.v
+	$(call prove_equivalence,$(FLOW_DIR)/5_place.v,$(BUILD)/eqcheck_flow)
+
+ci-flow: flow-checks script-checks flow-early eqcheck-flow
 
 # The project's checks must fail on broken copies of a real input
 script-checks: $(FLOW_DIR)/3_scan.json $(FLOW_DIR)/5_place.json

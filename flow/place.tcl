@@ -171,3 +171,6 @@ repair_design
 detailed_placement
 check_placement -verbose
 save_stage 5_place
+
+# Write the placed netlist, without the tap cells, for the equivalence check
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $out/5_place.v

@@ -28,11 +28,29 @@ global_route -congestion_iterations 100 -congestion_report_file $out/reports/7_r
 check_antennas -report_file $out/reports/7_route.antenna.rpt
 
 # Fill the rows before detailed routing, so the router sees the fill's rails
-filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL}
-connect_supplies
-check_placement -verbose
+proc fill_rows {} {
+    filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL}
+    connect_supplies
+    check_placement -verbose
+}
+fill_rows
 
 # Route in detail on M2 to M7
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $out/reports/7_route.drc.rpt
+
+# Repair hold once more on the extracted wires, and route the change. The
+# estimates before routing miss the SRAM clock wires by 10 to 20 ps, which
+# the SRAMs' 50 ps of hold cannot spare.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/reports/7_route_detailed.spef
+read_spef $out/reports/7_route_detailed.spef
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental
+fill_rows
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc $out/reports/7_route.drc.rpt
 set markers [detailed_route_num_drvs]
