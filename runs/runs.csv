@@ -5,3 +5,4 @@ guides_seed_uniform,scratch synthesis at 16 taps,placed,0.067,0,,,,3143,,layout_
 route_1,17857 cells at 16 taps,final,0.219,0,0.0086,0,0,3180,19518,layout_first_route.rst
 route_2,17795 cells at 16 taps,final,0.173,0,-0.026,0,0,,,layout_first_route.rst
 route_3,17795 cells at 16 taps,final,0.165,0,0.0078,0,0,3187,19618,layout_first_route.rst
+route_4,17788 cells at 16 taps,final,0.208,0,0.0109,0,0,3177,19640,layout_route_hold.rst
