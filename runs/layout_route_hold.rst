@@ -30,7 +30,7 @@ The deck, run on 36 of the die's 70 windows of 10 um, marked 231 shapes::
     rule/M6.W.2: 231 of 'Max. vertical width of M6 : 640nm' at (59.70, 28.90) ...
 
 Each lies where an M5 strap crosses a 1.0 um M8 strap: the stacked via from
-M5 to M8 took the M8 strap's height, so its M6 pad stood 0.9 um tall. The
+M5 to M8 took the M8 strap's height, so its M6 pad stood close to 1 um tall. The
 stack now has six rows of cuts at most, and its M6 pad is 0.44 um tall.
 
 Result
