@@ -1,7 +1,7 @@
 # Channel bandwidth-limit filter
 
 BUILD ?= build
-TAPS ?= 16
+TAPS ?= 20
 THREADS ?= 4
 
 SHELL := /bin/bash

@@ -1,7 +1,7 @@
 // Channel bandwidth-limit filter
 
 module bwl_fir #(
-  parameter int TAPS = 16
+  parameter int TAPS = 20
 ) (
   input  logic        clk,
   input  logic        rst_n,
