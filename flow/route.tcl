@@ -48,6 +48,7 @@ read_spef $out/reports/7_route_detailed.spef
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin 5
+repair_design
 detailed_placement
 global_route -end_incremental
 fill_rows
