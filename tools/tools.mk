@@ -11,6 +11,10 @@ PNR = $(LAYOUT_TOOL) -no_init -no_splash -exit
 # Four-state simulator, compiling and running at once
 SIMULATE = $(SIMULATOR) sim
 
+# Run testbench TOP on one thread, with delays in ps, from file lists of
+# sources and plusargs: $(call simulate_top,TOP,LISTS)
+simulate_top = $(SIMULATE) --timescale 1ps/1ps --threads 1 --top $(1) $(foreach list,$(2),-f $(list))
+
 # Synthesis
 RTL ?= $(wildcard rtl/*.sv)
 SYNTH_DIR ?= $(BUILD)/synth
