@@ -1,0 +1,95 @@
+# Project checks beside the sign-off command
+
+CHECK_DIR ?= $(BUILD)/checks
+CHECK_LAYOUT ?= $(FINAL_DIR)
+CHECK_DEF ?= $(CHECK_LAYOUT)/bwl_fir.def
+CHECK_NETLIST ?= $(CHECK_LAYOUT)/bwl_fir.v
+CHECK_SPEF ?= $(CHECK_LAYOUT)/bwl_fir.spef
+CHECK_CHAINS ?= $(FLOW_DIR)/8_final.json
+CHECK_SDC ?= $(FUNC_SDC)
+RESET_RTL ?= $(RTL)
+
+.PHONY: own-checks own-checks-bad stage-table slvt-share scan-shift reset-four-state
+
+own-checks: stage-table slvt-share scan-shift reset-four-state
+
+# Stage table of the routed layout at SS
+$(CHECK_DIR)/stage_slack.csv: flow/stage_slack.tcl $(CHECK_DEF) $(CHECK_SPEF) $(CHECK_SDC)
+	@test -n "$(PNR)" || { echo "stage-table: PNR is not set; tools/tools.mk names the layout tool" >&2; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	FLOW_SDC=$(CHECK_SDC) FLOW_THREADS=$(THREADS) STAGE_DEF=$(CHECK_DEF) STAGE_SPEF=$(CHECK_SPEF) \
+		STAGE_TABLE=$@ $(PNR) flow/stage_slack.tcl 2>&1 | tee $(CHECK_DIR)/stage_slack.log
+
+stage-table: $(CHECK_DIR)/stage_slack.csv
+	python3 scripts/stage_table.py $< --rst $(CHECK_DIR)/stage_table.rst
+
+# SLVT share of the final layout
+slvt-share: $(CHECK_DEF)
+	python3 scripts/slvt_share.py $<
+
+# Shift a pattern through every chain of the final netlist
+SCAN_DIR = $(CHECK_DIR)/scan
+
+scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS) tb/scan_shift_tb.sv scripts/cell_models.py scripts/scan_chains.py
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/cell_models.py $(CHECK_NETLIST) --platform $(PLATFORM_DIR) --macros fakeram7_64x28 \
+		--out $(SCAN_DIR)/cells.v
+	python3 scripts/scan_chains.py --dump $(CHECK_CHAINS) --netlist $(CHECK_NETLIST) --args $(SCAN_DIR)/chains.args
+	printf '%s\n' $(SCAN_DIR)/cells.v tb/models/fakeram7_64x28.sv $(CHECK_NETLIST) tb/scan_shift_tb.sv \
+		> $(SCAN_DIR)/files.f
+	$(call simulate_top,scan_shift_tb,$(SCAN_DIR)/files.f $(SCAN_DIR)/chains.args) 2>&1 | tee $(SCAN_DIR)/sim.log
+	grep -q '^scan_shift: PASS' $(SCAN_DIR)/sim.log
+
+# Four-state simulation of the RTL through both resets
+RESET_DIR = $(CHECK_DIR)/reset
+
+reset-four-state: $(RESET_RTL) tb/reset_x_tb.sv
+	mkdir -p $(RESET_DIR)
+	printf '%s\n' $(RESET_RTL) tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram7_64x28.sv tb/reset_x_tb.sv \
+		> $(RESET_DIR)/files.f
+	$(call simulate_top,reset_x_tb,$(RESET_DIR)/files.f) 2>&1 | tee $(RESET_DIR)/sim.log
+	grep -q '^reset_x: PASS' $(RESET_DIR)/sim.log
+
+# Each check must fail on a broken copy of its input, with its own message:
+# $(call expect_failure,CASE,COMMAND,MESSAGE)
+BAD_DIR = $(CHECK_DIR)/bad
+BAD_CHECK = $(MAKE) --no-print-directory CHECK_DIR=$(BAD_DIR)/$(1)
+
+define expect_failure
+	@echo "own-checks-bad: $(1)"
+	@if $(2) > $(BAD_DIR)/$(1).log 2>&1; then \
+		echo "own-checks-bad: FAIL: the check passed on $(1) (see $(BAD_DIR)/$(1).log)"; exit 1; \
+	elif ! grep -q -E '$(3)' $(BAD_DIR)/$(1).log; then \
+		echo "own-checks-bad: FAIL: the check failed on $(1), but not with '$(3)' (see $(BAD_DIR)/$(1).log)"; exit 1; \
+	else \
+		echo "own-checks-bad: failed as it must: $$(grep -m1 -E '$(3)' $(BAD_DIR)/$(1).log)"; \
+	fi
+endef
+
+# Broken copies and the checks run on them
+BAD_OUT_RTL = $(filter-out rtl/bwl_fir.sv,$(RESET_RTL)) $(BAD_DIR)/out_valid_reset/bwl_fir.sv
+BAD_BUS_RTL = $(filter-out rtl/bwl_ahb.sv,$(RESET_RTL)) $(BAD_DIR)/bus_ready_reset/bwl_ahb.sv
+NEGATIVE_ROW = python3 scripts/stage_table.py $(BAD_DIR)/negative_row.csv
+EMPTY_GROUP = python3 scripts/stage_table.py $(BAD_DIR)/empty_group.csv
+FAST_CLOCK = $(call BAD_CHECK,fast_clock) stage-table CHECK_SDC=$(BAD_DIR)/fast_clock.sdc
+SLVT_OVER = $(call BAD_CHECK,slvt_over_limit) slvt-share CHECK_DEF=$(BAD_DIR)/slvt_over_limit.def
+ENABLE_LOW = $(call BAD_CHECK,scan_enable_low) scan-shift CHECK_NETLIST=$(BAD_DIR)/scan_enable_low.v
+CHAIN_BYPASS = $(call BAD_CHECK,chain_bypass) scan-shift CHECK_NETLIST=$(BAD_DIR)/chain_bypass.v
+OUT_VALID_RESET = $(call BAD_CHECK,out_valid_reset) reset-four-state RESET_RTL="$(BAD_OUT_RTL)"
+BUS_READY_RESET = $(call BAD_CHECK,bus_ready_reset) reset-four-state RESET_RTL="$(BAD_BUS_RTL)"
+
+own-checks-bad: $(CHECK_DIR)/stage_slack.csv $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_CHAINS)
+	mkdir -p $(BAD_DIR)
+	python3 scripts/broken_copies.py --table $(CHECK_DIR)/stage_slack.csv --sdc $(CHECK_SDC) --def $(CHECK_DEF) \
+		--netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --rtl rtl/bwl_fir.sv rtl/bwl_ahb.sv --out $(BAD_DIR)
+	$(call expect_failure,negative_row,$(NEGATIVE_ROW),stage_table: csa registers miss setup by)
+	$(call expect_failure,empty_group,$(EMPTY_GROUP),stage_table: SRAM inputs match no timed endpoint)
+	$(call expect_failure,fast_clock,$(FAST_CLOCK),stage_table: csa registers miss setup by)
+	@echo "own-checks-bad: slvt_at_limit, which must pass"
+	python3 scripts/slvt_share.py $(BAD_DIR)/slvt_at_limit.def > $(BAD_DIR)/slvt_at_limit.log
+	$(call expect_failure,slvt_over_limit,$(SLVT_OVER),slvt_share: FAIL: [0-9]+ SLVT)
+	$(call expect_failure,scan_enable_low,$(ENABLE_LOW),scan_shift: chain [0-9] does not shift)
+	$(call expect_failure,chain_bypass,$(CHAIN_BYPASS),scan_chains: FAIL: chain [0-9]: the layout holds)
+	$(call expect_failure,out_valid_reset,$(OUT_VALID_RESET),reset_x: out_\* read)
+	$(call expect_failure,bus_ready_reset,$(BUS_READY_RESET),reset_x: hreadyout)
+	@echo "own-checks-bad: PASS: every check failed on its broken input"
