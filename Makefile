@@ -42,3 +42,5 @@ floorplan place cts route final views signoff:
 	@echo "make $@: flow/flow.mk is missing, so there is no layout flow" >&2
 	@exit 1
 endif
+
+-include scripts/checks.mk
