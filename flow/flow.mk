@@ -10,6 +10,7 @@ PYTHON_EXE ?= python3
 # Steps repair against FLOW_SDC; reports and checks read the functional
 # constraints
 FUNC_SDC = constraints/bwl_fir_func.sdc
+SHIFT_SDC = constraints/bwl_fir_shift.sdc
 FLOW_SDC ?= $(FUNC_SDC)
 
 export PLATFORM_DIR FLOW_THREADS
@@ -59,8 +60,12 @@ $(FLOW_DIR)/5_place.def $(FLOW_DIR)/5_place.v: $(FLOW_DIR)/5_place.odb
 $(FLOW_DIR)/6_cts.odb: flow/cts.tcl $(FLOW_INPUTS) $(FLOW_DIR)/5_place.odb
 	$(call run_stage,flow/cts.tcl,6_cts)
 
+# Hold repair against the scan shift constraints
+$(FLOW_DIR)/6_shift.odb: flow/shift_hold.tcl $(FLOW_INPUTS) $(SHIFT_SDC) $(FLOW_DIR)/6_cts.odb
+	$(call run_stage,flow/shift_hold.tcl,6_shift,FLOW_SDC=$(SHIFT_SDC))
+
 # Global route, repair, fill and detailed route
-$(FLOW_DIR)/7_route.odb: flow/route.tcl $(FLOW_INPUTS) $(FLOW_DIR)/6_cts.odb
+$(FLOW_DIR)/7_route.odb: flow/route.tcl $(FLOW_INPUTS) $(FLOW_DIR)/6_shift.odb
 	$(call run_stage,flow/route.tcl,7_route)
 
 # Final database, netlist and parasitics, then the GDS

@@ -1,7 +1,7 @@
 # Routing
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage 6_cts 1
+load_stage 6_shift 1
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 file mkdir $out/reports
