@@ -1,10 +1,15 @@
 include = "signoff/bwl_fir.limits.toml"
 design = "design.json"
 
+# Layout outputs; a copy of a run elsewhere is judged with -D final=FOLDER -D synth=FOLDER
+[vars]
+synth = "build/synth"
+final = "build/flow/final"
+
 [files]
-synth = "build/synth/bwl_fir.v"
-def = "build/flow/final/bwl_fir.def"
-gds = "build/flow/final/bwl_fir.gds"
+synth = "$synth/bwl_fir.v"
+def = "$final/bwl_fir.def"
+gds = "$final/bwl_fir.gds"
 
 # Hold the block's own static drop, fed at its M9 pins, to 1%, so that 2% of the 3% rail budget is left to the chip's grid.
 # A goal carries it because the locked limits already set ir_drop_pct, which no other file may change.
