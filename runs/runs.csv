@@ -6,3 +6,4 @@ route_1,17857 cells at 16 taps,final,0.219,0,0.0086,0,0,3180,19518,layout_first_
 route_2,17795 cells at 16 taps,final,0.173,0,-0.026,0,0,,,layout_first_route.rst
 route_3,17795 cells at 16 taps,final,0.165,0,0.0078,0,0,3187,19618,layout_first_route.rst
 route_4,17788 cells at 16 taps,final,0.208,0,0.0109,0,0,3177,19640,layout_route_hold.rst
+route_5,21711 cells at 20 taps,final,0.173,0,0.0107,0,0,3951,24211,layout_taps20.rst
