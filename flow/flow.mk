@@ -69,7 +69,7 @@ $(FLOW_DIR)/7_route.odb: flow/route.tcl $(FLOW_INPUTS) $(FLOW_DIR)/6_shift.odb
 	$(call run_stage,flow/route.tcl,7_route)
 
 # Final database, netlist and parasitics, then the GDS
-$(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(FINAL_DIR)/bwl_fir.def: flow/final.tcl $(FLOW_INPUTS) $(FLOW_DIR)/7_route.odb
+$(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(FINAL_DIR)/bwl_fir.def &: flow/final.tcl $(FLOW_INPUTS) $(FLOW_DIR)/7_route.odb
 	$(call run_stage,flow/final.tcl,8_final)
 
 $(FINAL_DIR)/bwl_fir.gds: flow/merge_gds.py $(FINAL_DIR)/bwl_fir.def
