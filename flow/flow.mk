@@ -29,7 +29,7 @@ define run_stage
 endef
 
 .PHONY: floorplan pdn scan place cts route final views placed-picture
-.PHONY: ci-flow flow-checks flow-early script-checks eqcheck-flow
+.PHONY: ci-flow flow-checks flow-early script-checks equiv-flow
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -111,10 +111,10 @@ flow-early: $(FLOW_DIR)/5_place.def
 	signoff run $(CONFIG) --early $(FLOW_DIR)/5_place.def --out $(BUILD)/so_early_flow
 
 # Equivalence of the placed, scan-stitched netlist with the RTL
-eqcheck-flow: $(FLOW_DIR)/5_place.v
-	$(call prove_equivalence,$(FLOW_DIR)/5_place.v,$(BUILD)/eqcheck_flow)
+equiv-flow: $(FLOW_DIR)/5_place.v
+	$(call prove_equivalence,$(FLOW_DIR)/5_place.v,$(BUILD)/equiv_flow)
 
-ci-flow: flow-checks script-checks flow-early eqcheck-flow
+ci-flow: flow-checks script-checks flow-early equiv-flow
 
 # The project's checks must fail on broken copies of a real input
 script-checks: $(FLOW_DIR)/3_scan.json $(FLOW_DIR)/5_place.json
