@@ -29,7 +29,14 @@ module bwl_reset_sync (
     sync_reset_second <= sync_reset_first;
   end
 
-  // Drive the reset straight from the pin in test mode
-  assign reset = test_mode ? ~rst_n : sync_reset_second;
+  // Drive the reset straight from the pin in test mode. Both terms are kept wires, because
+  // synthesis otherwise builds the choice with the extra term rst_n & sync_reset_second, which
+  // wires rst_n past the synchronizer in functional mode.
+  (* keep *) logic reset_bypass;
+  (* keep *) logic reset_synced;
+
+  assign reset_bypass = test_mode & ~rst_n;
+  assign reset_synced = ~test_mode & sync_reset_second;
+  assign reset = reset_bypass | reset_synced;
 
 endmodule

@@ -70,3 +70,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and stitched after global placement, so the synthesized netlist has the scan ports unconnected"
+
+# Register port bits that never change
+[[allow]]
+what = "constant_output"
+names = ["hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "no register of the map has a field in these bits, and ID has 0 there, so they always read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "NONSEQ and SEQ are served alike, so only htrans[1] is decoded; a coefficient word has 28 bits, and bits 31:28 of a write are ignored"
