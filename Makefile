@@ -12,7 +12,7 @@ CONFIG = signoff/bwl_fir.toml
 
 include tools/tools.mk
 
-.PHONY: ci synth eqcheck-synth early-synth bench mutants
+.PHONY: ci synth eqcheck-synth early-synth bench mutants function-checks handoff
 .PHONY: floorplan place cts route final views signoff
 
 # Synthesis
@@ -31,14 +31,36 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/so_mutants
 
+# Testbench, mutants and coverage on the RTL, as every landing runs them
+function-checks:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/so_function
+
 # Checks on every landing, the layout through global placement included
-ci: bench eqcheck-synth early-synth ci-flow
+ci: function-checks eqcheck-synth early-synth ci-flow
 
 # Layout stages, filled in by flow/flow.mk
 -include flow/flow.mk
 
+# Whole sign-off from the netlist to GDS: the sign-off command, then the project's own checks.
+# The own checks run even when the command fails, so every miss is reported in one pass.
+SIGNOFF_JOBS ?= 8
+signoff: final views
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bwl_fir || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# Views for chip integration
+HANDOFF_DIR ?= $(BUILD)/handoff
+handoff: final views
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/bwl_fir.gds $(FINAL_DIR)/bwl_fir.lef $(FINAL_DIR)/bwl_fir.v $(FINAL_DIR)/bwl_fir.spef \
+		$(FINAL_DIR)/bwl_fir_ss.lib $(FINAL_DIR)/bwl_fir_ff.lib $(HANDOFF_DIR)/
+	cp $(FUNC_SDC) $(HANDOFF_DIR)/bwl_fir.sdc
+	@echo "handoff: views in $(HANDOFF_DIR)"
+
 ifeq ($(wildcard flow/flow.mk),)
-floorplan place cts route final views signoff:
+floorplan place cts route final views signoff handoff:
 	@echo "make $@: flow/flow.mk is missing, so there is no layout flow" >&2
 	@exit 1
 endif
