@@ -558,11 +558,14 @@ Power grid
 ~~~~~~~~~~
 
 The grid has M1 and M2 rails, straps on M5 and M6, and a mesh on M8 and M9. The
-block's supply pins (``VDD`` and ``VSS``) are on M9. The static IR drop must stay
-within 3% of the supply on each rail, with 1.5 mW counted for each SRAM. The
-chip's grid and the block's drops add, so the 3% is shared. The block's own
-drop, fed at its M9 pins, is held to 1% in the project's sign-off configuration,
-and 2% is left to the chip's grid down to those pins.
+core's straps stop at each SRAM's halo. Over the SRAM its own M5 straps, 0.312 um
+wide at a 2.16 um pitch for each net, cross all of its M4 supply pins and are
+stacked to the M8 strap above it. The block's supply pins (``VDD`` and ``VSS``)
+are on M9. The static IR drop must stay within 3% of the supply on each rail,
+with 1.5 mW counted for each SRAM. The chip's grid and the block's drops add, so
+the 3% is shared. The block's own drop, fed at its M9 pins, is held to 1% in the
+project's sign-off configuration, and 2% is left to the chip's grid down to those
+pins.
 
 Clocking
 --------

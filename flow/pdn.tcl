@@ -24,9 +24,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the SRAM supply pins on M4 to the M5 straps above them
+# Strap each SRAM on M5 and stack every strap to the M8 strap above it. The
+# macro's M4 supply pins are only 0.096 um wide, and a strap every 1.08 um
+# keeps the current's way along them short. The core straps stop at the halo.
 define_pdn_grid -name sram -macro -cells fakeram7_64x28 -voltage_domains CORE -halo 1.08
+add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.768 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 pdngen
 
