@@ -176,7 +176,8 @@ def check_macros(layout, report):
     for macro in macros:
         box = macro["box"]
         centre = (box[0] + box[2]) / 2
-        wanted = "MY" if centre < middle else "R0"
+        # The macro under the middle faces west, as the floorplan places it
+        wanted = "MY" if centre < middle - 0.1 else "R0"
         problems = []
         if macro["status"] not in ("FIRM", "LOCKED"):
             problems.append(f"status {macro['status']}")
