@@ -13,7 +13,11 @@ FUNC_SDC = constraints/bwl_fir_func.sdc
 SHIFT_SDC = constraints/bwl_fir_shift.sdc
 FLOW_SDC ?= $(FUNC_SDC)
 
-export PLATFORM_DIR FLOW_THREADS
+# Outline width, frozen with the RTL; the height is a third less, and the
+# floorplan derives the notch from both
+FLOW_DIE_WIDTH ?= 110.484
+
+export PLATFORM_DIR FLOW_THREADS FLOW_DIE_WIDTH
 export FLOW_OUT = $(FLOW_DIR)
 export FLOW_NETLIST = $(SYNTH_NETLIST)
 
