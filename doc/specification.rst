@@ -476,44 +476,49 @@ Outline
 
 The outline is a 1.5:1 rectangle with the northeast corner removed, 30% of the
 width by 40% of the height, for the channel's trigger block. The notch is 12% of
-the bounding box. Utilization at the start is 53% of the notched core, counting
-cells, tap cells and macros.
+the bounding box. Utilization counts cells, tap cells and macros. It is
+measured after the scan swap and tap insertion, and must lie between 52% and
+53% of the notched core.
 
-The size is derived from the first synthesis at the chosen TAPS and frozen at
-RTL freeze:
+The size is derived from the synthesis at the chosen TAPS and frozen at RTL
+freeze:
 
 1. S is the standard-cell area of the synthesized netlist, with every
    flip-flop counted at the area of the scan flip-flop that replaces it.
 2. M is the SRAM area, NB times 87.78 um² (each ``fakeram7_64x28`` is
    14.63 um by 6.00 um).
-3. The notched core area is A = (S + M) / 0.53.
-4. The core's bounding box is A / 0.88, with height H = sqrt(A / (0.88 x 1.5))
-   and width W = 1.5 H. The notch is 0.3 W by 0.4 H.
-5. W and H are rounded up to whole rows and sites, and the die adds the
-   floorplan script's margin on every side.
+3. The notched core area is A = (S + M) / (0.525 - t), where t = 0.0065 is the
+   share of the rows that the tap cells and end caps take. The start then lands
+   at 52.5%, the middle of the window.
+4. The core's bounding box is A / 0.88, with width W = sqrt(1.5 A / 0.88) and
+   height H = W / 1.5. The notch is 0.3 W by 0.4 H.
+5. W is rounded to whole sites and H to whole rows. The die is the core, with
+   no margin.
 
-Utilization is measured after the scan swap and tap insertion, and must lie
-between 52% and 53%. The frozen outline then joins the specification's limits.
+The frozen outline then joins the specification's limits.
 
-.. list-table:: Outline (to be measured at the first synthesis)
+.. list-table:: Frozen outline (``make final`` at commit ``d44faad``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - TAPS
-     - to be measured
+     - 20 (five banks)
    * - S, standard cells with scan flip-flops
-     - to be measured
+     - 3,273.2 um² (netlist of 22,097 cells)
    * - M, SRAMs
-     - to be measured (351.1 um² at NB = 4, 438.9 um² at NB = 5)
+     - 438.9 um²
    * - A, notched core
-     - to be measured
-   * - core W by H, notch
-     - to be measured
+     - 7,159.0 um²
+   * - core W by H
+     - 110.484 um by 73.710 um (1.499:1), bounding box 8,143.8 um²
+   * - notch
+     - 33.156 um by 29.700 um, x from 77.328 um to 110.484 um and y from
+       44.010 um to 73.710 um (30.0% of W by 40.3% of H)
    * - die
-     - to be measured
-   * - run
-     - to be named
+     - the core, 110.484 um by 73.710 um
+   * - utilization after the scan swap and taps
+     - 52.4%
 
 Placement
 ~~~~~~~~~
@@ -566,6 +571,11 @@ with 1.5 mW counted for each SRAM. The chip's grid and the block's drops add, so
 the 3% is shared. The block's own drop, fed at its M9 pins, is held to 1% in the
 project's sign-off configuration, and 2% is left to the chip's grid down to those
 pins.
+
+Run ``ir_1`` (commit ``60a6638``) measured the block's static drop at 0.60% on
+``VDD`` and 0.58% on ``VSS``, at the SRAMs' supply pins (see *IR drop at the
+SRAMs*, section "Result"). The frozen layout keeps that run's netlist, grid and
+outline.
 
 Clocking
 --------
@@ -644,80 +654,171 @@ Tap count
 ---------
 
 Tap count moves the size most. The estimate is 50,000 cells as placed, and 16
-taps are planned. The first synthesis is run at every even TAPS from 14 to 20,
-and each netlist is taken through global placement. TAPS is set to the value
-whose placed cell count (fill, decap and tap cells excluded) lies nearest
-50,000, the smaller value on a tie. It is set once, before the outline is
-frozen.
+taps were planned. TAPS is set to the value whose placed cell count (fill,
+decap and tap cells excluded) lies nearest 50,000, the smaller value on a tie.
+It is set once, before the outline is frozen.
 
-.. list-table:: Tap count selection (to be measured at the first synthesis)
+The first synthesis was run at every even TAPS from 14 to 20 on commit
+``a4e48ae`` (``make synth TAPS=N``, see *Trial synthesis over the tap count*).
+Only 20 taps was placed, rather than every tap count as first planned. Every
+synthesized count lies far below 50,000 and the count rises with the tap count,
+so placement cannot change the order. The placed count at 20 taps is still
+under half the estimate. TAPS is therefore 20, with five banks and 40
+multipliers. No tap count was padded.
+
+.. list-table:: Tap count selection
    :header-rows: 1
 
    * - TAPS
      - Synthesized cells
+     - Synthesized area (um²)
      - Placed cells
-     - Cell area (um²)
      - Run
    * - 14
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be named
+     - 15,610
+     - 2,451.1
+     - not placed
+     - ``make synth TAPS=14`` at ``a4e48ae``
    * - 16
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be named
+     - 17,795
+     - 2,735.4
+     - not placed
+     - ``make synth TAPS=16`` at ``a4e48ae``
    * - 18
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be named
+     - 19,631
+     - 3,086.9
+     - not placed
+     - ``make synth TAPS=18`` at ``a4e48ae``
    * - 20
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be named
+     - 21,865
+     - 3,408.5
+     - 24,825
+     - ``make synth TAPS=20`` at ``a4e48ae``, placed by ``make final`` at
+       ``d44faad``
+
+Synthesized cells are standard cells without the SRAMs. The synthesized area
+includes the SRAMs at their library area of 75.2 um² each. The placed count
+comes from the netlist of the frozen RTL, which synthesizes to 22,097 cells at
+20 taps.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d44faad``. Its last change is commit ``77620d4``,
+which builds the test-mode reset bypass from two kept terms (see *First whole
+sign-off run*, section "Reset into the bus clock domain"). A later change to
+the RTL needs a reason from a report, a review or a failing test.
+
+The outline is frozen with the RTL. The flow's ``FLOW_DIE_WIDTH`` holds the
+width of 110.484 um, and the floorplan derives the height of 73.710 um and the
+notch of 33.156 um by 29.700 um at the northeast corner from it. The bounding
+box, 8,143.8 um², is the die area that the sign-off command reports
+(``die_area_um2``) and the figure for the area goal. The other figures of
+the outline are in `Outline`_.
 
 Checks
 ------
 
 The sign-off command judges simulation, equivalence, crossings, timing in both
 modes at SS and FF, layout, power grid, IR drop, DRC and LVS. The targets that it
-does not measure are covered as follows.
+does not measure are covered as follows. The results come from the layout of
+the frozen RTL (``make final`` and ``make own-checks`` at commit ``d44faad``),
+apart from latency and throughput, which come from the testbench runs of the
+whole sign-off run ``so_full1`` (commit ``8d4cf17``, ahead of the freeze).
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 22 34 30
 
    * - Target
      - Limit
      - Checked by
+     - Result
    * - latency
      - 7 cycles on every word, at most 10
      - every testbench run (figures ``bench_min_latency_cycles`` and
        ``bench_max_latency_cycles``)
+     - 7 cycles in all ten runs, spread 0 (``so_full1``)
    * - throughput
      - 4 samples per cycle
      - the sustained workload run (figure ``bench_samples_per_cycle``)
+     - 4 (``so_full1``)
    * - stage table
      - no stage negative at SS
      - the project's stage table script on the routed database
+     - worst +169.7 ps at ``csa``, table below
    * - SLVT share
      - at most 32% of cells
      - the project's script on the final netlist
+     - 0.33% (83 of 24,825 cells)
    * - utilization
      - 52% to 53% of the notched core
      - the project's floorplan check
+     - 52.4% after the scan swap and taps
    * - scan
      - eight chains that shift
      - the project's scan shift simulation
+     - all eight shift (lengths in *Integration notes*, section "Scan")
    * - reset
      - no control output unknown after reset
      - the project's four-state simulation
+     - passes, 636 ``clk`` and 149 ``hclk`` cycles checked
 
 The stage table gives, for each of the seven stages, the worst setup slack at
 SS over the paths that end at that stage's registers, and one more row for the
-paths from the ``out`` registers to ``out_*``.
+paths from the ``out`` registers to ``out_*``. The script also reports the
+other register groups and the bus ports.
+
+.. list-table:: Stage table at SS (``make own-checks`` at commit ``d44faad``)
+   :header-rows: 1
+
+   * - Stage or path
+     - Endpoints
+     - Worst setup slack (ps)
+   * - ``in`` registers
+     - 464
+     - 353.5
+   * - ``pre`` registers
+     - 884
+     - 194.1
+   * - ``pp`` registers
+     - 3,604
+     - 190.7
+   * - ``csa`` registers
+     - 612
+     - 169.7
+   * - ``cpa`` registers
+     - 236
+     - 193.9
+   * - ``rnd`` registers
+     - 100
+     - 217.9
+   * - ``out`` registers
+     - 100
+     - 453.8
+   * - ``out`` registers to ``out_*``
+     - 50
+     - 222.9
+   * - active coefficients
+     - 420
+     - 381.1
+   * - shadow registers
+     - 280
+     - 3,685.0
+   * - AHB registers
+     - 78
+     - 844.4
+   * - SRAM inputs
+     - 180
+     - 1,591.8
+   * - AHB outputs
+     - 31
+     - 1,546.5
+
+The worst path of ``csa`` runs from the ``pp`` registers of phase 2 into its
+adder tree. The SRAM's timing view is typical only, so the slacks of the shadow
+registers, SRAM inputs and AHB outputs, whose worst paths start or end at an
+SRAM pin, are estimates.
 
 Every testbench run prints ``FIGURE latency_cycles`` with the latency that it
 measured, and fails if any word differs from 7. The workload run also prints
