@@ -8,6 +8,14 @@ Rows DR-1 to DR-10 come from the first review and R2-1 to R2-4 from the second.
 The cell counts, densities and slacks in the failing cases are estimates from
 cell tables, not runs.
 
+A testbench run is named by the plusargs with which the bench starts it. The
+ten runs of the bench last passed together in the whole sign-off run
+``so_full1`` (commit ``8d4cf17``), ahead of the RTL freeze, and a bench run on
+the frozen RTL (commit ``d44faad``) is not recorded yet. The testbench also has
+a ``reset_edges`` run, which checks CTRL writes and STATUS reads at the
+``hclk`` edges around ``rst_n``. The design description does not list it, so
+the bench never starts it, and no row below relies on it.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 28 24
@@ -26,7 +34,9 @@ cell tables, not runs.
      - Every clock gate's enable includes its domain's reset.
      - ``+test=clk_reset`` (reset after 12 or more idle cycles, output against
        the model from zero history), and sign-off gate simulation from random
-       and all-ones starts
+       and all-ones starts. The gate simulation is still open, because in
+       ``so_full1`` the testbench judged the bus outputs before ``hresetn``
+       had acted.
    * - DR-2
      - The SRAM read is synchronous and r arrives on ``hwdata`` only at the end
        of the data phase, so the shadows cannot load in the cycle in which the
@@ -96,7 +106,8 @@ cell tables, not runs.
      - The block's own drop is held to 1% in the project's sign-off
        configuration, and 2% is left to the chip, as the integration notes
        state.
-     - sign-off ir check with ``ir_drop_pct`` set to 1
+     - sign-off IR check with the goal ``ir_drop_pct`` at most 1. Run ``ir_1``
+       (commit ``60a6638``) gives 0.60% on ``VDD`` and 0.58% on ``VSS``.
    * - DR-9
      - At about 31,000 cells for 16 taps, the selection rule picks 20 taps. The
        ``csa`` stage then reduces 20 rows in seven 3:2 levels, between -122 and
@@ -104,8 +115,12 @@ cell tables, not runs.
      - medium
      - Every even TAPS from 14 to 20 must close. At 20 taps the last 3:2 level
        moves into ``cpa``, so ``csa`` keeps six levels.
-     - tap count table from the first synthesis, placed timing at the chosen
-       TAPS, and the stage table
+     - tap count table in the specification (20 taps chosen, 21,865 cells
+       synthesized, 24,825 placed), and the stage table on the routed layout
+       of commit ``d44faad`` (``csa`` +169.7 ps and ``cpa`` +193.9 ps at SS).
+       Only 20 taps was taken through layout. At 14 and 16 taps the fan-out
+       timing of the trial synthesis (commit ``a4e48ae``) missed at ``cpa``
+       by 33 to 37 ps, and no layout has checked those counts.
    * - DR-10
      - The southeast region holds only the ``csa`` to ``out`` registers at about
        11% density, and the rest of the core runs at about 64%.
@@ -113,7 +128,10 @@ cell tables, not runs.
      - Rows below the notch continue east under it, and only an east column
        below the notch holds ``cpa``, ``rnd`` and ``out``. Each region stays
        within 10 points of the core's density.
-     - the project's utilization script, by region, at placement
+     - the project's utilization script, by region, at placement. Run
+       ``route_5`` (commit ``8d4cf17``) placed the core at 53.9% with its bands
+       from 51.8% to 61.6%. The layout of the frozen RTL is not measured by
+       region yet.
    * - R2-1
      - The reset term in the clock gate enables also opens the shadow gate on
        ``hresetn``. The shadows reload from the SRAM output, which holds the

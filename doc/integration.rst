@@ -9,12 +9,12 @@ same views and are instantiated with no parameter override.
 Status
 ------
 
-No view has been built yet, and none is signed off. ``make views`` builds every
-view below from a clean checkout, and the views are handed over only from a
-routed database. Until one whole sign-off run passes, the README says that the
-block is not signed off, and ``signoff/pending`` lists every open item with its
-figure. The figures that this document leaves open are measured from the first
-layout and will be entered here with the run that made them.
+The views have been built from the routed layout of the frozen RTL
+(``make final`` at commit ``d44faad``), and none is signed off yet. ``make views``
+builds every view below from a clean checkout, and the views are handed over
+only from a routed database. Until one whole sign-off run passes, the README
+says that the block is not signed off, and ``signoff/pending`` lists every open
+item with its figure. Each figure in this document names the run that made it.
 
 Views
 -----
@@ -63,20 +63,22 @@ The block is a 1.5:1 rectangle with the northeast corner removed, 30% of the
 width by 40% of the height. The notch is for the channel's trigger block, and
 the block leaves it empty on every layer: no cells, wires, supply mesh or
 obstructions. The LEF's size is the bounding box, so your placer must allow the
-trigger block inside that box in the notch. The size is derived from the first
-synthesis and frozen at RTL freeze, and will be given here then.
+trigger block inside that box in the notch. The size was derived from the
+synthesis at 20 taps and is frozen with the RTL at commit ``d44faad``.
 
-.. list-table:: Outline (to be measured)
+.. list-table:: Outline (``make final`` at commit ``d44faad``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - die width by height
-     - to be measured
+     - 110.484 um by 73.710 um, 8,143.8 um²
    * - notch width by height
-     - to be measured
-   * - run
-     - to be named
+     - 33.156 um by 29.700 um
+   * - notch position
+     - x from 77.328 um to 110.484 um, y from 44.010 um to 73.710 um
+   * - notched core
+     - 7,159.0 um²
 
 The views describe the block unrotated. A mirrored instance mirrors its pins and
 its notch with it.
@@ -123,8 +125,22 @@ levels add, so the 3% is shared:
 * your grid must hold the drop down to the block's M9 pins to 2%.
 
 The block's power comes from its workload simulation on the final netlist, with
-1.5 mW added for each SRAM. Both the power and the block's drop are to be
-measured.
+1.5 mW added for each SRAM. Run ``ir_1`` (commit ``60a6638``) measured the
+following, and the frozen layout keeps that run's netlist, grid and outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ir_1``
+   * - power in the workload
+     - 20.38 mW
+   * - block's static drop, ``VDD``
+     - 0.60% (4.19 mV)
+   * - block's static drop, ``VSS``
+     - 0.58% (4.07 mV)
+
+The worst drop lies at the SRAMs' supply pins.
 
 Clocks and resets
 -----------------
@@ -181,21 +197,53 @@ Scan
 Each instance has eight chains, so the chip sees 32. Chains 0 to 6 are clocked
 by ``clk`` and chain 7 by ``hclk``. In shift mode, set ``scan_en`` and
 ``test_mode`` to 1, hold ``rst_n`` and ``hresetn`` high, and run both clocks at
-10 ns. ``scan_en`` is buffered inside the block. The chain lengths are set when
-the chains are stitched.
+10 ns. ``scan_en`` is buffered inside the block.
 
-.. list-table:: Chain lengths (to be measured)
+.. list-table:: Chains (``make own-checks`` at commit ``d44faad``)
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flip-flops
-   * - 0 to 6
+     - Inverting
+   * - 0
      - ``clk``
-     - to be measured
+     - 458
+     - no
+   * - 1
+     - ``clk``
+     - 459
+     - yes
+   * - 2
+     - ``clk``
+     - 459
+     - yes
+   * - 3
+     - ``clk``
+     - 458
+     - no
+   * - 4
+     - ``clk``
+     - 459
+     - yes
+   * - 5
+     - ``clk``
+     - 459
+     - yes
+   * - 6
+     - ``clk``
+     - 459
+     - yes
    * - 7
      - ``hclk``
-     - to be measured
+     - 174
+     - no
+
+Each scan flip-flop (``SDFH``) passes the chain on from its inverting output
+``QN``, so a chain of an odd number of flip-flops inverts. An inverting chain
+returns at ``scan_out`` the complement of what entered at ``scan_in``, and your
+patterns must allow for it. All eight chains shift a pattern through in the
+scan shift simulation of the routed netlist.
 
 A scan test destroys the register state and can write the SRAMs. Follow it with
 a power-up reset and a reload of the coefficients.
