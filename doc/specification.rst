@@ -303,10 +303,12 @@ A reset of the ``clk`` domain alone clears the active registers but not the
 shadows. The AHB side restores the response, so that the filter never runs on
 zero coefficients while STATUS reports a response with PENDING clear.
 
-At every ``hclk`` edge at which CLK_RESET is 1, the AHB side sets PENDING and
-marks a restore if LOADED is 1 or a switch is under way from its data phase on
-(response taken, shadows loading, request high, or the acknowledge not yet
-returned to zero). Once CLK_RESET is 0 and no switch is under way, the request
+At every ``hclk`` edge at which CLK_RESET is 1, the AHB side marks a restore
+if LOADED is 1 or a switch is under way from its data phase on (response taken,
+shadows loading, request high, or the acknowledge not yet returned to zero).
+PENDING reads 1 from the edge at which CLK_RESET rises, because while LOADED is
+1 the port shows PENDING as soon as CLK_RESET is set, one edge before the
+restore is marked. Once CLK_RESET is 0 and no switch is under way, the request
 is raised again for the response in the shadow registers. The handshake then
 runs as in step 5, and PENDING clears only when that restore completes. A
 handshake that completes during the reset (the acknowledge was cleared by the
