@@ -8,13 +8,11 @@ Rows DR-1 to DR-10 come from the first review and R2-1 to R2-4 from the second.
 The cell counts, densities and slacks in the failing cases are estimates from
 cell tables, not runs.
 
-A testbench run is named by the plusargs with which the bench starts it. The
-ten runs of the bench last passed together in the whole sign-off run
-``so_full1`` (commit ``8d4cf17``), ahead of the RTL freeze, and a bench run on
-the frozen RTL (commit ``d44faad``) is not recorded yet. The testbench also has
-a ``reset_edges`` run, which checks CTRL writes and STATUS reads at the
-``hclk`` edges around ``rst_n``. The design description does not list it, so
-the bench never starts it, and no row below relies on it.
+A testbench run is named by the plusargs with which the bench starts it. All
+eleven runs, ``reset_edges`` included, pass on the RTL and, in gate simulation,
+on the synthesized and the routed netlist from three random starts and from all
+ones, in the whole sign-off run ``so_final`` (``make signoff`` at commit
+``e066f8e``).
 
 .. list-table::
    :header-rows: 1
@@ -34,9 +32,7 @@ the bench never starts it, and no row below relies on it.
      - Every clock gate's enable includes its domain's reset.
      - ``+test=clk_reset`` (reset after 12 or more idle cycles, output against
        the model from zero history), and sign-off gate simulation from random
-       and all-ones starts. The gate simulation is still open, because in
-       ``so_full1`` the testbench judged the bus outputs before ``hresetn``
-       had acted.
+       and all-ones starts (passing in ``so_final``).
    * - DR-2
      - The SRAM read is synchronous and r arrives on ``hwdata`` only at the end
        of the data phase, so the shadows cannot load in the cycle in which the
@@ -174,3 +170,47 @@ the bench never starts it, and no row below relies on it.
      - sign-off crossings check, and ``+test=clk_reset`` (``rst_n`` in
        mid-traffic at eight points of the ``clk`` cycle, output words checked
        up to the clear)
+   * - P-1
+     - Synthesis built the test-mode reset bypass (``test_mode ? ~rst_n :
+       synced``) as one cell that also holds the term ``rst_n & synced``. In
+       functional mode ``rst_n`` then reaches the bus registers past the
+       synchronizer, which the crossings check of ``so_full1`` reported.
+     - medium
+     - The bypass is two kept wires joined by an OR, so no cell mixes ``rst_n``
+       with the synchronized reset.
+     - sign-off crossings check (passing in ``so_final``)
+   * - P-2
+     - The specification did not say whether PENDING rises with CLK_RESET or one
+       ``hclk`` edge later. The register port shows it with CLK_RESET, and the
+       testbench's model expected it one edge later.
+     - low
+     - The specification now says that PENDING reads 1 from the edge at which
+       CLK_RESET rises while LOADED is 1.
+     - ``+test=reset_edges``
+   * - P-3
+     - The SRAMs' supply pins reached the grid through two or three thin M5
+       straps each, and the block's static drop was 1.57%, over its 1% share.
+     - medium
+     - Each SRAM has its own M5 straps, stacked to the M8 strap above it.
+     - sign-off ir check and the goal on ``ir_drop_pct`` (0.60% in ``ir_1``)
+
+Mutants that survive
+--------------------
+
+The mutant check passes its bars in ``so_final`` (30 of 30 over all modules,
+17 of 20 in control logic), but the survivors below are caught by no run, and
+they are listed as weaknesses of the testbench. Each was read and is believed
+to change no output, but none was proved so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - ``sram_ce`` of bank 2 or bank 4 stuck at 1 (``bwl_ahb``)
+     - The SRAM then reads on every idle cycle. The shadows load only at A+2
+       and a window read takes its data at the end of its own read, so the
+       extra reads reach no output.
+   * - ``ctrl_capture`` dropped from ``sequence_busy`` (``bwl_ahb``)
+     - PENDING then drops during the CTRL write's own data phase, while
+       ``hreadyout`` is low, so no STATUS read can see it.

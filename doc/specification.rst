@@ -726,7 +726,7 @@ modes at SS and FF, layout, power grid, IR drop, DRC and LVS. The targets that i
 does not measure are covered as follows. The results come from the layout of
 the frozen RTL (``make final`` and ``make own-checks`` at commit ``d44faad``),
 apart from latency and throughput, which come from the testbench runs of the
-whole sign-off run ``so_full1`` (commit ``8d4cf17``, ahead of the freeze).
+whole sign-off run ``so_final`` (``make signoff`` at commit ``e066f8e``).
 
 .. list-table::
    :header-rows: 1
@@ -740,11 +740,11 @@ whole sign-off run ``so_full1`` (commit ``8d4cf17``, ahead of the freeze).
      - 7 cycles on every word, at most 10
      - every testbench run (figures ``bench_min_latency_cycles`` and
        ``bench_max_latency_cycles``)
-     - 7 cycles in all ten runs, spread 0 (``so_full1``)
+     - 7 cycles in all eleven runs, spread 0 (``so_final``)
    * - throughput
      - 4 samples per cycle
      - the sustained workload run (figure ``bench_samples_per_cycle``)
-     - 4 (``so_full1``)
+     - 4 (``so_final``)
    * - stage table
      - no stage negative at SS
      - the project's stage table script on the routed database

@@ -9,3 +9,5 @@ route_4,17788 cells at 16 taps,final,0.208,0,0.0109,0,0,3177,19640,layout_route_
 route_5,21711 cells at 20 taps,final,0.173,0,0.0107,0,0,3951,24211,layout_taps20.rst
 ir_0,22097 cells at 20 taps,final,0.187,0,0.0106,0,0,3982,24851,layout_ir_drop.rst
 ir_1,22097 cells at 20 taps,final,0.170,0,0.0109,0,0,3981,24825,layout_ir_drop.rst
+so_full2,22097 cells at 20 taps,signoff (whole run),0.195,0,0.0104,0,0,3506,24825,signoff_final.rst
+so_final,22097 cells at 20 taps,signoff (make signoff),0.195,0,0.0104,0,0,3506,24825,signoff_final.rst
