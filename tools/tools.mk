@@ -31,3 +31,11 @@ EQUIVALENCE_WALL_S ?= 1800
 prove_equivalence = python3 tools/eqcheck_job.py --netlist $(1) --synth-dir $(SYNTH_DIR) --out $(2) \
 	--taps $(TAPS) --threads $(THREADS) --wall $(EQUIVALENCE_WALL_S) $(RTL) \
 	&& cd "$$(realpath $(2))" && $(EQUIVALENCE_TOOL) --config job.yaml
+
+# Stop at once where a tool of this folder is missing
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIMULATOR) $(EQUIVALENCE_TOOL); do \
+		command -v $$tool >/dev/null || { echo "tools: $$tool is not installed on this machine" >&2; exit 1; }; \
+		echo "tools: $$tool found"; \
+	done
