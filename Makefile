@@ -12,14 +12,14 @@ CONFIG = signoff/bwl_fir.toml
 
 include tools/tools.mk
 
-.PHONY: ci synth eqcheck-synth early-synth bench mutants function-checks handoff
+.PHONY: ci synth equiv-synth early-synth bench mutants function-checks handoff
 .PHONY: floorplan place cts route final views signoff
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-eqcheck-synth: $(SYNTH_NETLIST)
-	$(call prove_equivalence,$(SYNTH_NETLIST),$(BUILD)/eqcheck_synth)
+equiv-synth: $(SYNTH_NETLIST)
+	$(call prove_equivalence,$(SYNTH_NETLIST),$(BUILD)/equiv_synth)
 
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/so_early_synth
@@ -36,7 +36,7 @@ function-checks:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/so_function
 
 # Checks on every landing, the layout through global placement included
-ci: function-checks eqcheck-synth early-synth ci-flow
+ci: tools-present function-checks equiv-synth early-synth ci-flow
 
 # Layout stages, filled in by flow/flow.mk
 -include flow/flow.mk

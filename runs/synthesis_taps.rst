@@ -74,7 +74,7 @@ Checks
 =====================================================  ===========================
 Check                                                  Result
 =====================================================  ===========================
-``make eqcheck-synth``, 16 taps                        equivalent (exit 0)
+``make equiv-synth``, 16 taps                          equivalent (exit 0)
 The same with one AND2 cell of the netlist made OR2    not equivalent (exit 1)
 SLVT limit of the synthesis script set to 0.5%         run stopped (exit 1)
 ``make early-synth``, 16 taps                          lock, sdc, constrained and
