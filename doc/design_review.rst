@@ -126,8 +126,9 @@ ones, in the whole sign-off run ``so_final`` (``make signoff`` at commit
        within 10 points of the core's density.
      - the project's utilization script, by region, at placement. Run
        ``route_5`` (commit ``8d4cf17``) placed the core at 53.9% with its bands
-       from 51.8% to 61.6%. The layout of the frozen RTL is not measured by
-       region yet.
+       from 51.8% to 61.6%. The layout of ``so_final`` places it at 53.8%,
+       with the four phase rows at 51.7% to 52.2%, the west band at 53.0%, the
+       east column at 51.9% and the south band at 61.7%.
    * - R2-1
      - The reset term in the clock gate enables also opens the shadow gate on
        ``hresetn``. The shadows reload from the SRAM output, which holds the
