@@ -13,7 +13,8 @@ flat in ASAP7, and the chip places four copies of it.
 
 The block is signed off: `make signoff` from a clean checkout of commit
 `e066f8e` (run `so_final`) gave SIGNOFF PASS from the sign-off command, and the
-project's own checks passed. `signoff/pending` is empty.
+project's own checks passed. `signoff/pending` is empty. Later commits change
+only documents, CI and the names of make targets, none of the design's inputs.
 
 ## Targets and results
 
