@@ -11,10 +11,13 @@ flat in ASAP7, and the chip places four copies of it.
 
 ![Routed layout](runs/final.png)
 
-The block is signed off: `make signoff` from a clean checkout of commit
-`e066f8e` (run `so_final`) gave SIGNOFF PASS from the sign-off command, and the
-project's own checks passed. `signoff/pending` is empty. Later commits change
-only documents, CI and the names of make targets, none of the design's inputs.
+The block is not signed off at the current limits. They now hold the outline
+to a bounding box of 8,020 um² to 8,097 um², at which the netlist starts at 53%
+of the notched core, and the outline frozen with the RTL (8,143.8 um²) is over
+that, as `signoff/pending` lists. The last sign-off at the earlier limits was
+`make signoff` from a clean checkout of commit `e066f8e` (run `so_final`), which
+gave SIGNOFF PASS from the sign-off command with the project's own checks
+passing. The table below is from that run.
 
 ## Targets and results
 
