@@ -64,21 +64,21 @@ width by 40% of the height. The notch is for the channel's trigger block, and
 the block leaves it empty on every layer: no cells, wires, supply mesh or
 obstructions. The LEF's size is the bounding box, so your placer must allow the
 trigger block inside that box in the notch. The size was derived from the
-synthesis at 20 taps and is frozen with the RTL at commit ``d44faad``.
+synthesis at 20 taps for a start at 53% and is frozen with the RTL.
 
-.. list-table:: Outline (``make final`` at commit ``d44faad``)
+.. list-table:: Outline (run ``outline_53``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - die width by height
-     - 110.484 um by 73.710 um, 8,143.8 um²
+     - 109.944 um by 73.170 um, 8,044.6 um²
    * - notch width by height
-     - 33.156 um by 29.700 um
+     - 32.994 um by 29.430 um
    * - notch position
-     - x from 77.328 um to 110.484 um, y from 44.010 um to 73.710 um
+     - x from 76.950 um to 109.944 um, y from 43.740 um to 73.170 um
    * - notched core
-     - 7,159.0 um²
+     - 7,073.6 um²
 
 The views describe the block unrotated. A mirrored instance mirrors its pins and
 its notch with it.

@@ -479,8 +479,10 @@ Outline
 The outline is a 1.5:1 rectangle with the northeast corner removed, 30% of the
 width by 40% of the height, for the channel's trigger block. The notch is 12% of
 the bounding box. Utilization counts cells, tap cells and macros. It is
-measured after the scan swap and tap insertion, and must lie between 52% and
-53% of the notched core.
+measured after the scan swap and tap insertion, and must be 53% of the
+notched core. The floorplan check allows a quarter of a point either way
+(52.75% to 53.25%), which covers the rounding of the outline to whole sites and
+rows.
 
 The size is derived from the synthesis at the chosen TAPS and frozen at RTL
 freeze:
@@ -489,9 +491,9 @@ freeze:
    flip-flop counted at the area of the scan flip-flop that replaces it.
 2. M is the SRAM area, NB times 87.78 um² (each ``fakeram7_64x28`` is
    14.63 um by 6.00 um).
-3. The notched core area is A = (S + M) / (0.525 - t), where t = 0.0065 is the
+3. The notched core area is A = (S + M) / (0.53 - t), where t = 0.0065 is the
    share of the rows that the tap cells and end caps take. The start then lands
-   at 52.5%, the middle of the window.
+   at 53%.
 4. The core's bounding box is A / 0.88, with width W = sqrt(1.5 A / 0.88) and
    height H = W / 1.5. The notch is 0.3 W by 0.4 H.
 5. W is rounded to whole sites and H to whole rows. The die is the core, with
@@ -499,7 +501,7 @@ freeze:
 
 The frozen outline then joins the specification's limits.
 
-.. list-table:: Frozen outline (``make final`` at commit ``d44faad``)
+.. list-table:: Frozen outline (run ``outline_53``)
    :header-rows: 1
 
    * - Figure
@@ -510,17 +512,19 @@ The frozen outline then joins the specification's limits.
      - 3,273.2 um² (netlist of 22,097 cells)
    * - M, SRAMs
      - 438.9 um²
-   * - A, notched core
-     - 7,159.0 um²
+   * - A, notched core, target
+     - 7,090.6 um²
    * - core W by H
-     - 110.484 um by 73.710 um (1.499:1), bounding box 8,143.8 um²
+     - 109.944 um by 73.170 um (1.503:1), bounding box 8,044.6 um²
    * - notch
-     - 33.156 um by 29.700 um, x from 77.328 um to 110.484 um and y from
-       44.010 um to 73.710 um (30.0% of W by 40.3% of H)
+     - 32.994 um by 29.430 um, x from 76.950 um to 109.944 um and y from
+       43.740 um to 73.170 um (30.0% of W by 40.2% of H)
+   * - notched core
+     - 7,073.6 um²
    * - die
-     - the core, 110.484 um by 73.710 um
+     - the core, 109.944 um by 73.170 um
    * - utilization after the scan swap and taps
-     - 52.4%
+     - 53.0% (52.99%)
 
 Placement
 ~~~~~~~~~
@@ -712,11 +716,16 @@ sign-off run*, section "Reset into the bus clock domain"). A later change to
 the RTL needs a reason from a report, a review or a failing test.
 
 The outline is frozen with the RTL. The flow's ``FLOW_DIE_WIDTH`` holds the
-width of 110.484 um, and the floorplan derives the height of 73.710 um and the
-notch of 33.156 um by 29.700 um at the northeast corner from it. The bounding
-box, 8,143.8 um², is the die area that the sign-off command reports
-(``die_area_um2``) and the figure for the area goal. The other figures of
-the outline are in `Outline`_.
+width of 109.944 um, and the floorplan derives the height of 73.170 um and the
+notch of 32.994 um by 29.430 um at the northeast corner from it. The bounding
+box, 8,044.6 um², is the die area that the sign-off command reports
+(``die_area_um2``). The specification's limits hold it to 8,020 um² to
+8,097 um², the range in which the frozen netlist starts at 53% within a
+quarter of a point. The other figures of the outline are in `Outline`_.
+
+The first frozen outline, 110.484 um by 73.710 um (8,143.8 um²), was sized for
+52.5% and started at 52.4%. It was replaced by the present one, sized for 53%,
+once the outline joined the limits.
 
 Checks
 ------
@@ -754,9 +763,9 @@ whole sign-off run ``so_final`` (``make signoff`` at commit ``e066f8e``).
      - the project's script on the final netlist
      - 0.33% (83 of 24,825 cells)
    * - utilization
-     - 52% to 53% of the notched core
+     - 53% of the notched core (52.75% to 53.25%)
      - the project's floorplan check
-     - 52.4% after the scan swap and taps
+     - 53.0% after the scan swap and taps (``outline_53``)
    * - scan
      - eight chains that shift
      - the project's scan shift simulation

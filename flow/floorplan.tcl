@@ -39,14 +39,14 @@ if {[llength $srams] == 0} {
     fail "no fakeram7_64x28 instance in the netlist"
 }
 
-# Size the outline. The notched core A holds cells, macros and taps at 52.5%,
-# the middle of the specification's window, and the taps take tap_share of it
+# Size the outline. The notched core A holds cells, macros and taps at the
+# specification's 53%, and the taps take tap_share of it
 # (a 0.108 um tap every tap_distance um in each row, and an end cap at each
 # end of a row about 100 um long). The core fills the 1.5:1 outline, whose
 # notch is 0.3 x 0.4 = 12% of it:
-#   A = (S + M) / (0.525 - tap_share)
+#   A = (S + M) / (0.53 - tap_share)
 #   W = sqrt(1.5 * A / 0.88), H = W / 1.5
-set utilization 0.525
+set utilization 0.53
 set tap_distance 25.0
 set tap_share [expr {0.108 / $tap_distance + 2 * 0.108 / 100.0}]
 set core_target [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]

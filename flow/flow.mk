@@ -15,7 +15,7 @@ FLOW_SDC ?= $(FUNC_SDC)
 
 # Outline width, frozen with the RTL; the height is a third less, and the
 # floorplan derives the notch from both
-FLOW_DIE_WIDTH ?= 110.484
+FLOW_DIE_WIDTH ?= 109.944
 
 export PLATFORM_DIR FLOW_THREADS FLOW_DIE_WIDTH
 export FLOW_OUT = $(FLOW_DIR)

@@ -9,7 +9,7 @@ import sys
 ASPECT = 1.5
 NOTCH_WIDTH = 0.30
 NOTCH_HEIGHT = 0.40
-UTILIZATION = (0.52, 0.53)
+UTILIZATION = (0.5275, 0.5325)
 SITE = 0.054
 ROW = 0.27
 EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "south": {"M5", "M7"}}
@@ -108,7 +108,7 @@ def check_utilization(layout, report):
     low, high = UTILIZATION
     report.check("utilization", low <= share <= high,
                  f"{layout['stage']}: {100 * share:.2f}% of the notched core, "
-                 f"for {100 * low:.0f}% to {100 * high:.0f}%")
+                 f"for {100 * low:.2f}% to {100 * high:.2f}%")
 
 
 def pin_edge(pin, die):
