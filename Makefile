@@ -50,14 +50,8 @@ signoff: final views
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# Views for chip integration
-HANDOFF_DIR ?= $(BUILD)/handoff
-handoff: final views
-	mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_DIR)/bwl_fir.gds $(FINAL_DIR)/bwl_fir.lef $(FINAL_DIR)/bwl_fir.v $(FINAL_DIR)/bwl_fir.spef \
-		$(FINAL_DIR)/bwl_fir_ss.lib $(FINAL_DIR)/bwl_fir_ff.lib $(HANDOFF_DIR)/
-	cp $(FUNC_SDC) $(HANDOFF_DIR)/bwl_fir.sdc
-	@echo "handoff: views in $(HANDOFF_DIR)"
+# Views for chip integration, each read back once (flow/views.mk)
+handoff: final views handoff-views
 
 ifeq ($(wildcard flow/flow.mk),)
 floorplan place cts route final views signoff handoff:

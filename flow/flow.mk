@@ -32,7 +32,7 @@ define run_stage
 	FLOW_SDC=$(FLOW_SDC) $(3) $(PNR) $(1) 2>&1 | tee $(FLOW_LOGS)/$(2).log
 endef
 
-.PHONY: floorplan pdn scan place cts route final views placed-picture
+.PHONY: floorplan pdn scan place cts route final placed-picture
 .PHONY: ci-flow flow-checks flow-early script-checks equiv-flow
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -42,7 +42,6 @@ place: $(FLOW_DIR)/5_place.def $(FLOW_DIR)/reports/5_place.summary
 cts: $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/reports/6_cts.summary
 route: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/reports/7_route.summary
 final: $(FINAL_DIR)/bwl_fir.gds $(FLOW_DIR)/reports/8_final.summary
-views: $(FINAL_DIR)/bwl_fir.lef $(FINAL_DIR)/bwl_fir_ss.lib $(FINAL_DIR)/bwl_fir_ff.lib
 
 $(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_INPUTS) $(SYNTH_NETLIST)
 	$(call run_stage,flow/floorplan.tcl,1_floorplan)
@@ -80,20 +79,8 @@ $(FINAL_DIR)/bwl_fir.gds: flow/merge_gds.py $(FINAL_DIR)/bwl_fir.def
 	$(PYTHON_EXE) flow/merge_gds.py --platform $(PLATFORM_DIR) --def $(FINAL_DIR)/bwl_fir.def --out $@ \
 		2>&1 | tee $(FLOW_LOGS)/gds.log
 
-# Views: the abstract, and Liberty at each corner from a session of its own.
-# The models are timed without the ports' driving cell, which write_timing_model
-# would count into every arc.
-VIEW_SDC = $(FINAL_DIR)/bwl_fir_views.sdc
-
-$(VIEW_SDC): $(FUNC_SDC)
-	mkdir -p $(FINAL_DIR)
-	grep -v '^set_driving_cell' $< > $@
-
-$(FINAL_DIR)/bwl_fir.lef: flow/views.tcl $(FLOW_DIR)/8_final.odb
-	$(call run_stage,flow/views.tcl,views_lef,VIEW_CORNER=lef)
-
-$(FINAL_DIR)/bwl_fir_%.lib: flow/views.tcl $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(VIEW_SDC)
-	$(call run_stage,flow/views.tcl,views_$*,VIEW_CORNER=$* FLOW_SDC=$(VIEW_SDC))
+# Hand-off views
+include flow/views.mk
 
 # Timing of a stage at SS and FF against the functional constraints
 $(FLOW_DIR)/reports/%.summary: $(FLOW_DIR)/%.odb flow/timing.tcl flow/report.tcl $(FLOW_INPUTS)

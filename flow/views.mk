@@ -1,0 +1,147 @@
+# Hand-off views
+
+VIEW_MODES = func shift
+VIEW_CORNERS = ss ff
+VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/bwl_fir_$(mode)_$(corner).lib))
+
+.PHONY: views
+
+views: $(FINAL_DIR)/bwl_fir.lef $(VIEW_LIBS)
+
+# Abstract as the layout tool writes it, the bounding box, with the outline
+$(FINAL_DIR)/bwl_fir_box.lef $(FINAL_DIR)/bwl_fir_outline.json &: flow/views.tcl flow/bands.tcl $(FLOW_DIR)/8_final.odb
+	$(call run_stage,flow/views.tcl,views_lef,VIEW_KIND=lef)
+
+# Abstract with the notch cut out of every layer and the outline on OVERLAP
+$(FINAL_DIR)/bwl_fir.lef: flow/notch_lef.py $(FINAL_DIR)/bwl_fir_box.lef $(FINAL_DIR)/bwl_fir_outline.json
+	python3 flow/notch_lef.py $(FINAL_DIR)/bwl_fir_box.lef --outline $(FINAL_DIR)/bwl_fir_outline.json --out $@
+
+# Constraints of a mode without the ports' driving cell, which
+# write_timing_model would count into every arc
+$(FINAL_DIR)/bwl_fir_%_views.sdc: constraints/bwl_fir_%.sdc
+	mkdir -p $(FINAL_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+# Liberty of each mode and corner, each from a session of its own
+$(FINAL_DIR)/bwl_fir_func_%.lib: flow/views.tcl $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(FINAL_DIR)/bwl_fir_func_views.sdc
+	$(call run_stage,flow/views.tcl,views_func_$*,VIEW_KIND=lib VIEW_MODE=func VIEW_CORNER=$* FLOW_SDC=$(FINAL_DIR)/bwl_fir_func_views.sdc)
+
+$(FINAL_DIR)/bwl_fir_shift_%.lib: flow/views.tcl $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(FINAL_DIR)/bwl_fir_shift_views.sdc
+	$(call run_stage,flow/views.tcl,views_shift_$*,VIEW_KIND=lib VIEW_MODE=shift VIEW_CORNER=$* FLOW_SDC=$(FINAL_DIR)/bwl_fir_shift_views.sdc)
+
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(FINAL_DIR)/bwl_fir_$(mode)_views.sdc)
+
+# Set of views for chip integration, each read back once
+HANDOFF_DIR ?= $(BUILD)/handoff
+READ_DIR = $(HANDOFF_DIR)/read_back
+HANDOFF_BUILT = bwl_fir.gds bwl_fir.lef bwl_fir.v bwl_fir.spef $(notdir $(VIEW_LIBS))
+HANDOFF_SDC = bwl_fir_func.sdc bwl_fir_shift.sdc
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_BUILT) $(HANDOFF_SDC))
+HANDOFF_LIBS = $(addprefix $(HANDOFF_DIR)/,$(notdir $(VIEW_LIBS)))
+READ_LOGS = $(addprefix $(READ_DIR)/,abstract.log abstract_box.log gds.log \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),netlist_$(mode)_$(corner).log liberty_$(mode)_$(corner).log)))
+
+.PHONY: handoff-views
+
+handoff-views: $(HANDOFF_FILES) $(HANDOFF_DIR)/read_back.log $(HANDOFF_DIR)/insertion_delay.rst $(HANDOFF_DIR)/port_timing.rst
+	@echo "handoff: views in $(HANDOFF_DIR), read back as $(HANDOFF_DIR)/read_back.log lists"
+
+# Written with the final DEF
+$(FINAL_DIR)/bwl_fir.v $(FINAL_DIR)/bwl_fir.spef: $(FINAL_DIR)/bwl_fir.def
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_BUILT)): $(HANDOFF_DIR)/%: $(FINAL_DIR)/%
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC)): $(HANDOFF_DIR)/%: constraints/%
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# Run one read-back script in the layout tool, logged to the target:
+# $(call read_back,SCRIPT,VARIABLES)
+define read_back
+	@test -n "$(PNR)" || { echo "views: PNR is not set; tools/tools.mk names the layout tool" >&2; exit 1; }
+	mkdir -p $(READ_DIR)
+	FLOW_OUT=$(READ_DIR) $(2) $(PNR) $(1) 2>&1 | tee $@
+endef
+
+# The kit's technology LEF has its OVERLAP layer commented out, so the
+# read-back takes a copy with that layer in, as the chip's must
+$(READ_DIR)/tech_overlap.lef: $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+	mkdir -p $(READ_DIR)
+	sed -e 's/^#\(LAYER OVERLAP\|  TYPE OVERLAP ;\|END OVERLAP\)$$/\1/' $< > $@
+	grep -q '^  TYPE OVERLAP ;' $@
+
+READ_ABSTRACT = READ_TECH=$(READ_DIR)/tech_overlap.lef READ_OUTLINE=$(FINAL_DIR)/bwl_fir_outline.json
+
+$(READ_DIR)/abstract.log: flow/abstract_check.tcl $(HANDOFF_DIR)/bwl_fir.lef $(READ_DIR)/tech_overlap.lef $(FINAL_DIR)/bwl_fir_outline.json
+	$(call read_back,flow/abstract_check.tcl,$(READ_ABSTRACT) READ_LEF=$(HANDOFF_DIR)/bwl_fir.lef)
+
+# The check must fail on the layout tool's own abstract, the bounding box
+$(READ_DIR)/abstract_box.log: flow/abstract_check.tcl $(FINAL_DIR)/bwl_fir_box.lef $(READ_DIR)/tech_overlap.lef $(FINAL_DIR)/bwl_fir_outline.json
+	mkdir -p $(READ_DIR)
+	if FLOW_OUT=$(READ_DIR) $(READ_ABSTRACT) READ_LEF=$(FINAL_DIR)/bwl_fir_box.lef \
+			$(PNR) flow/abstract_check.tcl > $@.run 2>&1; then \
+		echo "views: FAIL: the notch check passed the bounding-box abstract (see $@.run)"; exit 1; \
+	fi
+	grep -q 'abstract_check: FAIL: no overlap shape' $@.run
+	{ cat $@.run; echo "read_back: abstract bwl_fir_box.lef: failed as it must, $$(grep -c 'abstract_check: FAIL' $@.run) faults"; } > $@
+	rm $@.run
+
+$(READ_DIR)/gds.log: scripts/gds_read.py $(HANDOFF_DIR)/bwl_fir.gds $(HANDOFF_DIR)/bwl_fir.lef $(FINAL_DIR)/bwl_fir_outline.json
+	mkdir -p $(READ_DIR)
+	$(PYTHON_EXE) scripts/gds_read.py $(HANDOFF_DIR)/bwl_fir.gds --platform $(PLATFORM_DIR) --lef $(HANDOFF_DIR)/bwl_fir.lef \
+		--outline $(FINAL_DIR)/bwl_fir_outline.json 2>&1 | tee $@
+
+# Netlist and parasitics under each mode's constraints, one corner a session
+READ_NETLIST = READ_NETLIST=$(HANDOFF_DIR)/bwl_fir.v READ_SPEF=$(HANDOFF_DIR)/bwl_fir.spef
+
+$(READ_DIR)/netlist_func_%.log: flow/netlist_read.tcl $(HANDOFF_DIR)/bwl_fir.v $(HANDOFF_DIR)/bwl_fir.spef $(HANDOFF_DIR)/bwl_fir_func.sdc
+	$(call read_back,flow/netlist_read.tcl,$(READ_NETLIST) FLOW_SDC=$(HANDOFF_DIR)/bwl_fir_func.sdc VIEW_CORNER=$*)
+
+$(READ_DIR)/netlist_shift_%.log: flow/netlist_read.tcl $(HANDOFF_DIR)/bwl_fir.v $(HANDOFF_DIR)/bwl_fir.spef $(HANDOFF_DIR)/bwl_fir_shift.sdc
+	$(call read_back,flow/netlist_read.tcl,$(READ_NETLIST) FLOW_SDC=$(HANDOFF_DIR)/bwl_fir_shift.sdc VIEW_CORNER=$*)
+
+# Each model in a wrapper, with the abstract; the functional ones also give
+# the port timing that the top sees
+READ_MODEL = flow/liberty_read.tcl flow/port_timing.tcl $(HANDOFF_DIR)/bwl_fir.lef $(READ_DIR)/tech_overlap.lef
+
+$(READ_DIR)/liberty_func_%.log: $(HANDOFF_DIR)/bwl_fir_func_%.lib $(READ_MODEL) $(HANDOFF_DIR)/bwl_fir_func.sdc
+	$(call read_back,flow/liberty_read.tcl,$(READ_ABSTRACT) READ_LEF=$(HANDOFF_DIR)/bwl_fir.lef READ_LIBERTY=$< \
+		READ_SDC=$(HANDOFF_DIR)/bwl_fir_func.sdc VIEW_MODE=func VIEW_CORNER=$* VIEW_TABLE_DIR=$(READ_DIR))
+
+$(READ_DIR)/liberty_shift_%.log: $(HANDOFF_DIR)/bwl_fir_shift_%.lib $(READ_MODEL)
+	$(call read_back,flow/liberty_read.tcl,$(READ_ABSTRACT) READ_LEF=$(HANDOFF_DIR)/bwl_fir.lef READ_LIBERTY=$< \
+		VIEW_MODE=shift VIEW_CORNER=$* VIEW_TABLE_DIR=$(READ_DIR))
+
+# Clock insertion and port timing of the routed block, one corner a session,
+# under the constraints that the models were written from
+$(READ_DIR)/block_%.log: flow/block_timing.tcl flow/port_timing.tcl $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef \
+		$(FINAL_DIR)/bwl_fir_func_views.sdc
+	@test -n "$(PNR)" || { echo "views: PNR is not set; tools/tools.mk names the layout tool" >&2; exit 1; }
+	mkdir -p $(READ_DIR)
+	FLOW_SDC=$(FINAL_DIR)/bwl_fir_func_views.sdc VIEW_CORNER=$* VIEW_TABLE_DIR=$(READ_DIR) \
+		$(PNR) flow/block_timing.tcl 2>&1 | tee $@
+
+$(HANDOFF_DIR)/read_back.log: $(READ_LOGS)
+	grep -h -E '^read_back:|^(abstract_check|gds_read): PASS' $^ > $@
+	cat $@
+
+$(HANDOFF_DIR)/insertion_delay.rst: scripts/insertion_table.py $(HANDOFF_LIBS) $(READ_DIR)/block_ss.log $(READ_DIR)/block_ff.log
+	python3 scripts/insertion_table.py --liberty $(HANDOFF_LIBS) \
+		--routed $(READ_DIR)/insertion_routed_ss.csv $(READ_DIR)/insertion_routed_ff.csv \
+		--csv $(HANDOFF_DIR)/insertion_delay.csv --rst $@
+
+$(HANDOFF_DIR)/port_timing.rst: scripts/port_table.py $(READ_DIR)/liberty_func_ss.log $(READ_DIR)/liberty_func_ff.log \
+		$(READ_DIR)/block_ss.log $(READ_DIR)/block_ff.log
+	python3 scripts/port_table.py --block $(READ_DIR)/ports_block_ss.csv $(READ_DIR)/ports_block_ff.csv \
+		--model $(READ_DIR)/ports_model_ss.csv $(READ_DIR)/ports_model_ff.csv \
+		--nominal $(READ_DIR)/ports_model_nominal_ss.csv $(READ_DIR)/ports_model_nominal_ff.csv \
+		--csv $(HANDOFF_DIR)/port_timing.csv --rst $@
+
+# Copy the built LEF and Liberty to views/, for a commit of the views
+.PHONY: update-views
+
+update-views: views
+	mkdir -p views
+	cp $(FINAL_DIR)/bwl_fir.lef $(VIEW_LIBS) views/
