@@ -254,6 +254,37 @@ response r. Where 2b+1 is not below K (the upper half of the last bank at 14 and
 the SRAM still stores what software writes there. The SRAMs are clocked by
 ``hclk`` and are written and read only from the AHB side.
 
+In functional mode an SRAM's chip enable is high only at the ``hclk`` edges in
+the table below, and low at every other edge. A is the edge that ends the
+transfer's address phase. An idle bus therefore reads no SRAM, and no macro
+draws read power between accesses.
+
+.. list-table:: SRAM accesses
+   :header-rows: 1
+   :widths: 30 10 22 38
+
+   * - Transfer
+     - Edge
+     - SRAMs enabled
+     - Access
+   * - CTRL write of r, accepted
+     - A+1
+     - every bank
+     - read of word r, taken from ``hwdata[5:0]``
+   * - COEF[b][r] write
+     - A+1
+     - bank b
+     - write of word r
+   * - COEF[b][r] read
+     - A+1
+     - bank b
+     - read of word r
+
+No SRAM is enabled at an edge at which ``hresetn`` is sampled low, so a
+transfer whose data phase is abandoned at A+1 accesses none. A refused CTRL
+write, a transfer with an ERROR response, and IDLE and BUSY transfers enable no
+SRAM.
+
 The active register of a coefficient holds seven radix-4 Booth digits. Digit i
 is formed from c[2i+1], c[2i] and c[2i-1] (with c[-1] = 0) and has a value from
 -2 to 2. It is stored in three bits {neg, two, one}, where one is set for a
