@@ -1,7 +1,7 @@
 # Final database, netlist and parasitics
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage 7_route 1
+load_stage 7_eco 1
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -32,7 +32,7 @@ define run_stage
 	FLOW_SDC=$(FLOW_SDC) $(3) $(PNR) $(1) 2>&1 | tee $(FLOW_LOGS)/$(2).log
 endef
 
-.PHONY: floorplan pdn scan place cts route final placed-picture
+.PHONY: floorplan pdn scan place cts route eco final placed-picture final-picture
 .PHONY: ci-flow flow-checks flow-early script-checks equiv-flow
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -41,6 +41,7 @@ scan: $(FLOW_DIR)/3_scan.odb
 place: $(FLOW_DIR)/5_place.def $(FLOW_DIR)/reports/5_place.summary
 cts: $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/reports/6_cts.summary
 route: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/reports/7_route.summary
+eco: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/reports/7_eco.summary
 final: $(FINAL_DIR)/bwl_fir.gds $(FLOW_DIR)/reports/8_final.summary
 
 $(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_INPUTS) $(SYNTH_NETLIST)
@@ -71,8 +72,12 @@ $(FLOW_DIR)/6_shift.odb: flow/shift_hold.tcl $(FLOW_INPUTS) $(SHIFT_SDC) $(FLOW_
 $(FLOW_DIR)/7_route.odb: flow/route.tcl $(FLOW_INPUTS) $(FLOW_DIR)/6_shift.odb
 	$(call run_stage,flow/route.tcl,7_route)
 
+# Hold repair on the extracted wires at FF alone, and its routing
+$(FLOW_DIR)/7_eco.odb: flow/hold_eco.tcl $(FLOW_INPUTS) $(FLOW_DIR)/7_route.odb
+	$(call run_stage,flow/hold_eco.tcl,7_eco)
+
 # Final database, netlist and parasitics, then the GDS
-$(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(FINAL_DIR)/bwl_fir.def &: flow/final.tcl $(FLOW_INPUTS) $(FLOW_DIR)/7_route.odb
+$(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(FINAL_DIR)/bwl_fir.def &: flow/final.tcl $(FLOW_INPUTS) $(FLOW_DIR)/7_eco.odb
 	$(call run_stage,flow/final.tcl,8_final)
 
 $(FINAL_DIR)/bwl_fir.gds: flow/merge_gds.py $(FINAL_DIR)/bwl_fir.def
@@ -89,6 +94,13 @@ $(FLOW_DIR)/reports/%.summary: $(FLOW_DIR)/%.odb flow/timing.tcl flow/report.tcl
 # Facts of a stage for the project's own checks
 $(FLOW_DIR)/%.json: $(FLOW_DIR)/%.odb flow/dump.tcl $(FLOW_INPUTS)
 	$(call run_stage,flow/dump.tcl,$*_dump,FLOW_SDC=$(FUNC_SDC) DUMP_STAGE=$*)
+
+# Hold buffers of a stage by the class of their endpoint
+$(FLOW_DIR)/reports/%.hold_buffers.csv: $(FLOW_DIR)/%.odb flow/hold_buffers.tcl $(FLOW_INPUTS)
+	$(call run_stage,flow/hold_buffers.tcl,$*_hold_buffers,HOLD_STAGE=$*)
+
+.PHONY: hold-buffers
+hold-buffers: $(FLOW_DIR)/reports/8_final.hold_buffers.csv
 
 # Constraints, supplies and macros of the placed design, then the floorplan
 # and scan targets
@@ -117,3 +129,9 @@ placed-picture: $(FLOW_DIR)/5_place.def
 	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/placed_full.png PICTURE_WIDTH=1200 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 	convert $(FLOW_DIR)/placed_full.png -resize 640x -colors 32 PNG8:runs/placed.png
+
+# Picture of the routed design for the README
+final-picture: $(FINAL_DIR)/bwl_fir.def
+	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/final_full.png PICTURE_WIDTH=1200 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/final_picture.log 2>&1
+	convert $(FLOW_DIR)/final_full.png -resize 640x -colors 32 PNG8:runs/final.png

@@ -104,6 +104,13 @@ proc connect_supplies {} {
     global_connect
 }
 
+# Fill the rows with filler and decap cells
+proc fill_rows {} {
+    filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL}
+    connect_supplies
+    check_placement -verbose
+}
+
 # Stop on an unconstrained endpoint, an unclocked register, a loop or a
 # generated clock without its master; ports without a delay are only listed
 proc check_constraints {} {

@@ -28,11 +28,6 @@ global_route -congestion_iterations 100 -congestion_report_file $out/reports/7_r
 check_antennas -report_file $out/reports/7_route.antenna.rpt
 
 # Fill the rows before detailed routing, so the router sees the fill's rails
-proc fill_rows {} {
-    filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL}
-    connect_supplies
-    check_placement -verbose
-}
 fill_rows
 
 # Route in detail on M2 to M7
