@@ -93,3 +93,36 @@ own-checks-bad: $(CHECK_DIR)/stage_slack.csv $(CHECK_DEF) $(CHECK_NETLIST) $(CHE
 	$(call expect_failure,out_valid_reset,$(OUT_VALID_RESET),reset_x: out_\* read)
 	$(call expect_failure,bus_ready_reset,$(BUS_READY_RESET),reset_x: hreadyout)
 	@echo "own-checks-bad: PASS: every check failed on its broken input"
+
+# Testbench at the other allowed tap counts, which are simulated but not laid out
+TAPS_SIMULATED = 14 16 18
+TAPS_DIR = $(CHECK_DIR)/taps
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(arg.replace(' ', ',') for arg in json.load(open('design.json'))['bench']['plusargs']))")
+
+.PHONY: bench-taps $(addprefix bench-taps-,$(TAPS_SIMULATED))
+
+bench-taps: $(addprefix bench-taps-,$(TAPS_SIMULATED))
+	@echo "bench-taps: PASS: every run passes at TAPS $(TAPS_SIMULATED)"
+
+# Copy the top with another TAPS default, then run every testbench run on it
+$(addprefix bench-taps-,$(TAPS_SIMULATED)): bench-taps-%: $(RTL) $(BENCH_FILES)
+	mkdir -p $(TAPS_DIR)/$*
+	sed 's/parameter int TAPS = 20/parameter int TAPS = $*/' rtl/bwl_fir.sv > $(TAPS_DIR)/$*/bwl_fir.sv
+	grep -q 'parameter int TAPS = $*' $(TAPS_DIR)/$*/bwl_fir.sv
+	printf '%s\n' $(filter-out rtl/bwl_fir.sv,$(RTL)) $(TAPS_DIR)/$*/bwl_fir.sv tb/models/ICGx1_ASAP7_75t_L.sv \
+		tb/models/fakeram7_64x28.sv $(BENCH_FILES) > $(TAPS_DIR)/$*/files.f
+	status=0; \
+	for run in $(BENCH_RUNS); do \
+		name=$$(echo $$run | tr -c 'a-z0-9\n' '_'); \
+		echo "bench-taps: TAPS $* $$run"; \
+		printf '%s\n' $$(echo $$run | tr ',' ' ') > $(TAPS_DIR)/$*/$$name.args; \
+		$(call simulate_top,bwl_fir_tb,$(TAPS_DIR)/$*/files.f $(TAPS_DIR)/$*/$$name.args) \
+			> $(TAPS_DIR)/$*/$$name.log 2>&1; \
+		if grep -q '^BENCH PASS' $(TAPS_DIR)/$*/$$name.log; then \
+			echo "bench-taps: TAPS $* $$run passes"; \
+		else \
+			echo "bench-taps: FAIL: TAPS $* $$run (see $(TAPS_DIR)/$*/$$name.log)"; status=1; \
+		fi; \
+	done; \
+	exit $$status
