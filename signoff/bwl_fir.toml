@@ -17,6 +17,15 @@ gds = "$final/bwl_fir.gds"
 figure = "ir_drop_pct"
 max = 1.0
 
+# Views for chip integration, built by make views
+[[rebuilt]]
+committed = "views/bwl_fir.lef"
+built = "$final/bwl_fir.lef"
+
+[[rebuilt]]
+committed = "views/bwl_fir_*_*.lib"
+built = "$final/bwl_fir_*_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bwl_fir_func.sdc"]
