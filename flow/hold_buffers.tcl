@@ -130,7 +130,7 @@ set total 0
 set table [open $out/reports/${stage}.hold_buffers.csv w]
 puts $table "buffer,master,source,endpoint,pin"
 foreach inst [$block getInsts] {
-    if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+    if {![regexp {^hold(_eco)?[0-9]+$} [$inst getName]]} {
         continue
     }
     set net [output_net $inst]
