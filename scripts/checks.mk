@@ -9,9 +9,9 @@ CHECK_CHAINS ?= $(FLOW_DIR)/8_final.json
 CHECK_SDC ?= $(FUNC_SDC)
 RESET_RTL ?= $(RTL)
 
-.PHONY: own-checks own-checks-bad stage-table slvt-share scan-shift reset-four-state
+.PHONY: own-checks own-checks-bad stage-table slvt-share scan-shift reset-four-state prove-mutant bench-taps
 
-own-checks: stage-table slvt-share scan-shift reset-four-state
+own-checks: stage-table slvt-share scan-shift reset-four-state prove-mutant bench-taps
 
 # Stage table of the routed layout at SS
 $(CHECK_DIR)/stage_slack.csv: flow/stage_slack.tcl $(CHECK_DEF) $(CHECK_SPEF) $(CHECK_SDC)
@@ -126,3 +126,34 @@ $(addprefix bench-taps-,$(TAPS_SIMULATED)): bench-taps-%: $(RTL) $(BENCH_FILES)
 		fi; \
 	done; \
 	exit $$status
+
+# Proof that the surviving mutant of sequence_busy changes no output of the bus
+# unit under the AHB-Lite rule on HREADY. The same proof must fail on a copy
+# whose bank 2 SRAM enable is stuck at 1.
+FORMAL_DIR = $(CHECK_DIR)/formal
+FORMAL_RTL = tb/models/ICGx1_ASAP7_75t_L.sv rtl/bwl_sync.sv rtl/bwl_reset_sync.sv rtl/bwl_clock_gate.sv rtl/bwl_ahb.sv
+FORMAL_CASES = ctrl_capture sram_ce_stuck
+FORMAL_EDIT_ctrl_capture = s/assign sequence_busy = ctrl_capture | /assign sequence_busy = /
+FORMAL_EDIT_sram_ce_stuck = s/assign sram_ce\[bank\] = /assign sram_ce[bank] = (bank == 2) ? 1'b1 : /
+
+.PHONY: prove-mutant
+
+# Write the changed copy and the proof script of one case, and run it
+$(FORMAL_DIR)/%.log: rtl/bwl_ahb.sv tb/formal/bwl_ahb_miter.sv $(FORMAL_RTL)
+	rm -rf $(FORMAL_DIR)/$* && mkdir -p $(FORMAL_DIR)/$*
+	sed -e 's/^module bwl_ahb #(/module bwl_ahb_changed #(/' -e "$(FORMAL_EDIT_$*)" rtl/bwl_ahb.sv > $(FORMAL_DIR)/$*/bwl_ahb_changed.sv
+	! cmp -s <(sed 's/bwl_ahb_changed/bwl_ahb/' $(FORMAL_DIR)/$*/bwl_ahb_changed.sv) rtl/bwl_ahb.sv
+	printf '%s\n' '[options]' 'mode prove' 'multiclock on' '' '[engines]' 'abc pdr' '' '[script]' \
+		'read -define PROTOCOL' \
+		'read -formal $(notdir $(FORMAL_RTL)) bwl_ahb_changed.sv bwl_ahb_miter.sv' \
+		'prep -top bwl_ahb_miter' 'flatten' 'setundef -zero -init' '' '[files]' \
+		$(addprefix $(CURDIR)/,$(FORMAL_RTL) tb/formal/bwl_ahb_miter.sv) bwl_ahb_changed.sv \
+		> $(FORMAL_DIR)/$*/proof.sby
+	cd $(FORMAL_DIR)/$* && sby -f proof.sby > ../$*.run 2>&1; echo "exit $$?" >> ../$*.run
+	mv $(FORMAL_DIR)/$*.run $@
+
+prove-mutant: $(addprefix $(FORMAL_DIR)/,$(addsuffix .log,$(FORMAL_CASES)))
+	grep -q 'DONE (PASS, rc=0)' $(FORMAL_DIR)/ctrl_capture.log || { echo "prove-mutant: FAIL: the proof of ctrl_capture did not pass" >&2; exit 1; }
+	echo "prove-mutant: ctrl_capture dropped from sequence_busy changes no output"
+	grep -q 'DONE (FAIL, rc=2)' $(FORMAL_DIR)/sram_ce_stuck.log || { echo "prove-mutant: FAIL: the proof passed a stuck SRAM enable" >&2; exit 1; }
+	echo "prove-mutant: PASS: the proof fails, as it must, on a stuck SRAM enable"
