@@ -121,6 +121,20 @@ def start_too_full(layout):
     layout["instances"].extend(copy.deepcopy(layout["instances"][: len(layout["instances"]) // 20]))
 
 
+def start_at_52(layout):
+    # Drop cells until the start is 52.0%, the old window's floor
+    def area(box):
+        return (box[2] - box[0]) * (box[3] - box[1])
+    notched = area(layout["core"]) - area(layout["bands"]["notch"])
+    counted = [inst for inst in layout["instances"] if not inst["master"].startswith(("FILLER", "DECAP"))]
+    used = sum(area(inst["box"]) for inst in counted)
+    while used > 0.520 * notched:
+        inst = counted.pop()
+        if inst["class"] == "CORE":
+            layout["instances"].remove(inst)
+            used -= area(inst["box"])
+
+
 def west_band_crowded(layout):
     west = layout["bands"]["west"]
     for inst in layout["instances"][: len(layout["instances"]) // 4]:
@@ -138,6 +152,7 @@ CASES = [
     ("notch blockage soft", "placed", soften_blockage, "floorplan"),
     ("cell in notch", "placed", cell_in_notch, "floorplan"),
     ("starting utilization", "start", start_too_full, "floorplan"),
+    ("start at 52.0%", "start", start_at_52, "floorplan"),
     ("ADC pin on the east edge", "placed", adc_pin_east, "floorplan"),
     ("output pin on M5", "placed", out_pin_layer, "floorplan"),
     ("clock pin off the middle", "placed", clock_pin_aside, "floorplan"),
