@@ -75,7 +75,10 @@ foreach pin [sta::endpoints] {
     set group [endpoint_group $pin]
     dict incr count $group
     set slack [get_property $pin slack_max]
-    if {![string is double -strict $slack] || abs($slack) > 1e20} {
+    # A cell output that drives nothing, such as an unused adder carry, has a
+    # slack but no path to it, so it is counted with the unconstrained pins
+    set open_output [expr {![get_property $pin is_port] && [get_property $pin direction] eq "output"}]
+    if {$open_output || ![string is double -strict $slack] || abs($slack) > 1e20} {
         dict incr unconstrained $group
         continue
     }
