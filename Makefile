@@ -41,13 +41,16 @@ ci: tools-present function-checks equiv-synth early-synth ci-flow
 # Layout stages, filled in by flow/flow.mk
 -include flow/flow.mk
 
-# Whole sign-off from the netlist to GDS: the sign-off command, then the project's own checks.
-# The own checks run even when the command fails, so every miss is reported in one pass.
+# Whole sign-off from the netlist to GDS: the sign-off command, then the project's own checks
+# and the read-back of the hand-off views. These run even when the command fails, so every
+# miss is reported in one pass. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 signoff: final views
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bwl_fir || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bwl_fir || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff-views || status=1; \
 	exit $$status
 
 # Views for chip integration, each read back once (flow/views.mk)

@@ -109,14 +109,15 @@ ones, in the whole sign-off run ``so_final`` (``make signoff`` at commit
        ``csa`` stage then reduces 20 rows in seven 3:2 levels, between -122 and
        +182 ps of slack at SS, with five banks and 40 multipliers.
      - medium
-     - Every even TAPS from 14 to 20 must close. At 20 taps the last 3:2 level
-       moves into ``cpa``, so ``csa`` keeps six levels.
+     - At 20 taps the last 3:2 level moves into ``cpa``, so ``csa`` keeps six
+       levels. The released block has 20 taps, which alone is closed. 14, 16
+       and 18 taps are simulated and not closed: the trial synthesis (commit
+       ``a4e48ae``) missed at ``cpa`` by 37 ps at 14 and 33 ps at 16 taps in its
+       fan-out timing, and no layout has checked those counts.
      - tap count table in the specification (20 taps chosen, 21,865 cells
-       synthesized, 24,825 placed), and the stage table on the routed layout
-       of commit ``d44faad`` (``csa`` +169.7 ps and ``cpa`` +193.9 ps at SS).
-       Only 20 taps was taken through layout. At 14 and 16 taps the fan-out
-       timing of the trial synthesis (commit ``a4e48ae``) missed at ``cpa``
-       by 33 to 37 ps, and no layout has checked those counts.
+       synthesized, 24,675 placed), the stage table on the routed layout
+       (run ``outline_53``), and ``make bench-taps`` (every testbench run
+       passes at 14, 16 and 18 taps, run ``bench_taps``)
    * - DR-10
      - The southeast region holds only the ``csa`` to ``out`` registers at about
        11% density, and the rest of the core runs at about 64%.

@@ -729,14 +729,22 @@ multipliers. No tap count was padded.
    * - 20
      - 21,865
      - 3,408.5
-     - 24,825
-     - ``make synth TAPS=20`` at ``a4e48ae``, placed by ``make final`` at
-       ``d44faad``
+     - 24,675
+     - ``make synth TAPS=20`` at ``a4e48ae``, placed in run ``outline_53``
 
 Synthesized cells are standard cells without the SRAMs. The synthesized area
 includes the SRAMs at their library area of 75.2 um² each. The placed count
 comes from the netlist of the frozen RTL, which synthesizes to 22,097 cells at
 20 taps.
+
+The released block has 20 taps, and only that count is laid out, closed and
+signed off. The RTL and the testbench also take 14, 16 and 18 taps, and
+``make bench-taps`` runs every testbench run on the RTL at each of them (all
+33 runs pass in run ``bench_taps`` on the frozen RTL). Those counts are
+simulated only. They are not closed: in the fan-out timing of the trial
+synthesis the ``cpa`` stage missed setup at SS by 37 ps at 14 taps and by
+33 ps at 16 taps, and had 84 ps and 190 ps to spare at 18 and 20 taps. A block
+built at another count needs its own synthesis, layout and sign-off.
 
 RTL freeze
 ----------
