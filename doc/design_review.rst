@@ -5,14 +5,17 @@ The architecture was reviewed against the requirements before any design work,
 and again after its fixes. Each row gives a case that failed on it, its
 severity, the fix now in the specification, and the test or run that covers it.
 Rows DR-1 to DR-10 come from the first review and R2-1 to R2-4 from the second.
-The cell counts, densities and slacks in the failing cases are estimates from
-cell tables, not runs.
+The cell counts, densities and slacks in those failing cases are estimates from
+cell tables, not runs. Rows P-1 to P-3 were found in runs. Rows RR-1 to RR-9
+come from a reading of the signed-off design against the outline limit and the
+needs of chip integration, and each was then shown by the run or table named in
+its last column.
 
 A testbench run is named by the plusargs with which the bench starts it. All
 eleven runs, ``reset_edges`` included, pass on the RTL and, in gate simulation,
 on the synthesized and the routed netlist from three random starts and from all
-ones, in the whole sign-off run ``so_final`` (``make signoff`` at commit
-``e066f8e``).
+ones, in the whole sign-off run ``so_outline53`` on the layout at the present
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +35,7 @@ ones, in the whole sign-off run ``so_final`` (``make signoff`` at commit
      - Every clock gate's enable includes its domain's reset.
      - ``+test=clk_reset`` (reset after 12 or more idle cycles, output against
        the model from zero history), and sign-off gate simulation from random
-       and all-ones starts (passing in ``so_final``).
+       and all-ones starts (passing in ``so_outline53``).
    * - DR-2
      - The SRAM read is synchronous and r arrives on ``hwdata`` only at the end
        of the data phase, so the shadows cannot load in the cycle in which the
@@ -103,7 +106,8 @@ ones, in the whole sign-off run ``so_final`` (``make signoff`` at commit
        configuration, and 2% is left to the chip, as the integration notes
        state.
      - sign-off IR check with the goal ``ir_drop_pct`` at most 1. Run ``ir_1``
-       (commit ``60a6638``) gives 0.60% on ``VDD`` and 0.58% on ``VSS``.
+       (commit ``60a6638``) gave 0.60% on ``VDD`` and 0.58% on ``VSS``, and
+       ``so_outline53`` gives the same at the present outline.
    * - DR-9
      - At about 31,000 cells for 16 taps, the selection rule picks 20 taps. The
        ``csa`` stage then reduces 20 rows in seven 3:2 levels, between -122 and
@@ -129,7 +133,10 @@ ones, in the whole sign-off run ``so_final`` (``make signoff`` at commit
        ``route_5`` (commit ``8d4cf17``) placed the core at 53.9% with its bands
        from 51.8% to 61.6%. The layout of ``so_final`` places it at 53.8%,
        with the four phase rows at 51.7% to 52.2%, the west band at 53.0%, the
-       east column at 51.9% and the south band at 61.7%.
+       east column at 51.9% and the south band at 61.7%. The present outline
+       (run ``outline_53``) places it at 54.4%, with the phase rows at 52.4%
+       to 53.1%, the west band at 53.8%, the east column at 52.5% and the
+       south band at 61.9%.
    * - R2-1
      - The reset term in the clock gate enables also opens the shadow gate on
        ``hresetn``. The shadows reload from the SRAM output, which holds the
@@ -180,7 +187,7 @@ ones, in the whole sign-off run ``so_final`` (``make signoff`` at commit
      - medium
      - The bypass is two kept wires joined by an OR, so no cell mixes ``rst_n``
        with the synchronized reset.
-     - sign-off crossings check (passing in ``so_final``)
+     - sign-off crossings check (passing in ``so_outline53``)
    * - P-2
      - The specification did not say whether PENDING rises with CLK_RESET or one
        ``hclk`` edge later. The register port shows it with CLK_RESET, and the
@@ -195,24 +202,129 @@ ones, in the whole sign-off run ``so_final`` (``make signoff`` at commit
      - medium
      - Each SRAM has its own M5 straps, stacked to the M8 strap above it.
      - sign-off ir check and the goal on ``ir_drop_pct`` (0.60% in ``ir_1``)
+   * - RR-1
+     - The floorplan check allowed a start from 52% to 53%, and the outline was
+       sized for 52.5%. A block that starts at 52.0%, almost 2% larger than the
+       specification's 53% asks for, passed it. The frozen outline started at
+       52.4%.
+     - low
+     - The floorplan sizes the outline for 53%, and the check allows a quarter
+       of a point either way. The outline is now 109.944 um by 73.170 um
+       (8,044.6 um²), and the die-area goal of the limits holds it to
+       8,020 um² to 8,097 um².
+     - the floorplan check in ``make ci`` (52.99% at the start in
+       ``outline_53``), its broken copy at 52.0% (``make script-checks``), and
+       the goal on ``die_area_um2`` (passing in ``so_outline53``)
+   * - RR-2
+     - The integration notes said that no view was signed off and pointed at an
+       older layout, while the README named a signed-off commit. A reader of
+       the notes alone took the views for unsigned ones.
+     - low
+     - The notes' status names the same commit and sign-off run as the README,
+       and both are changed in the same commit.
+     - the release run record, which names the commit that both documents
+       give
+   * - RR-3
+     - The README gave the power as 20.4 mW, "11.5 mW of it the SRAMs' 1.5 mW
+       each", but five SRAMs at 1.5 mW are 7.5 mW, so the figure could not be
+       checked from the table.
+     - low
+     - The README and the integration notes give the split from the sign-off
+       power report. The SRAMs' 11.51 mW are the specification's assumed
+       1.5 mW each (7.50 mW) on top of 4.01 mW that their typical-only
+       Liberty view gives. The standard cells take 8.90 mW (5.34 mW internal,
+       3.53 mW switching, 0.03 mW leakage), of which the clock trees take
+       1.74 mW.
+     - sign-off power check (run ``so_outline53``)
+   * - RR-4
+     - An SRAM enable stuck at 1 (bank 2 or bank 4) reads that macro on every
+       idle ``hclk`` cycle and draws read power, and no run noticed it, because
+       no output changes. Dropping ``ctrl_capture`` from ``sequence_busy``
+       clears PENDING during the CTRL write's own wait state.
+     - low
+     - The specification states when each SRAM is enabled (section "Banks",
+       table "SRAM accesses"), and the testbench compares the SRAM accesses
+       with the transfers at every ``hclk`` edge, at the macro pins. The
+       ``ctrl_capture`` mutant differs only in the CTRL write's wait state, in
+       which no transfer can be sampled. A miter of the bus unit against the
+       mutant, from an all-zero start with every input free except that
+       ``hready`` is low while ``hreadyout`` is low, proves that no output
+       differs. The mutant stays listed as a survivor.
+     - every testbench run on the RTL and on both netlists (19 of 20 control
+       mutants caught in ``so_outline53``), and ``make prove-mutant`` (the
+       proof passes, and fails as it must on a stuck SRAM enable)
+   * - RR-5
+     - The specification allowed TAPS from 14 to 20 and row DR-9 said that every
+       even count must close, but only 20 was laid out, and the trial synthesis
+       missed at ``cpa`` by 33 to 37 ps at 14 and 16 taps. A block built at 16
+       taps, as the specification allowed, would miss timing.
+     - medium
+     - The specification states that the released block has 20 taps, which
+       alone is closed, and that 14, 16 and 18 taps are simulated and not
+       closed, with the trial synthesis figures. Row DR-9 says the same.
+     - ``make bench-taps`` (all 33 runs pass at 14, 16 and 18 taps, run
+       ``bench_taps``)
+   * - RR-6
+     - Run ``route_5`` had 1,371 hold buffers among 24,211 cells, about 40% of
+       the register count, and nothing said where they sat.
+     - low
+     - The project's hold-buffer report counts them by endpoint class. In the
+       layout at the present outline 1,157 of 1,484 end at scan inputs, on 927
+       of the 3,385 shift paths. A shift path from one flip-flop to its
+       neighbour has 0 to 10 ps of hold slack at FF before repair, and every
+       repair pass buffers it up to its margin. Lower margins before routing
+       moved buffers between stages and saved 14 in all, so they were not
+       kept. The split and the reason are recorded, and no flow change was
+       made for them.
+     - ``make hold-buffers`` (runs ``so_final`` layout and ``outline_53``,
+       record *Layout at the 53% outline*)
+   * - RR-7
+     - The abstract gave the block as its bounding box, so the chip's placer
+       and checker took the notch as part of ``bwl_fir`` and the trigger block
+       placed there as an overlap.
+     - medium
+     - The abstract describes the notched footprint with an obstruction on the
+       OVERLAP layer, and no pin, obstruction or supply shape lies in the
+       notch. The kit's technology LEF has its OVERLAP layer commented out, so
+       the chip's technology LEF must define one, as the integration notes say.
+     - the abstract read-back in ``make handoff`` (the notch is free on every
+       layer and the overlap shapes are the L; the same check fails on the
+       bounding-box abstract)
+   * - RR-8
+     - The timing models covered functional mode only, and the hand-off set
+       held only the functional SDC. The chip's scan paths between instances
+       and their hold at FF could not be timed from the views.
+     - medium
+     - Shift-mode models at SS and FF join the functional ones, each written in
+       a session of its own, and both SDCs are in the set.
+     - the Liberty read-back in ``make handoff``, and the ``rebuilt`` check of
+       the committed views (passing in ``so_outline53``)
+   * - RR-9
+     - The integration notes said that the insertion delay was in the Liberty
+       views and gave no figure, so the chip could not balance the four
+       instances' ``clk`` pins.
+     - low
+     - The notes give the earliest and latest insertion delay of ``clk`` and
+       ``hclk`` at SS and FF, from the models and from the routed layout.
+     - the insertion delay table of ``make handoff`` (run ``outline_53``)
 
 Mutants that survive
 --------------------
 
-The mutant check passes its bars in ``so_final`` (30 of 30 over all modules,
-17 of 20 in control logic), but the survivors below are caught by no run, and
-they are listed as weaknesses of the testbench. Each was read and is believed
-to change no output, but none was proved so.
+The mutant check passes its bars in ``so_outline53`` (30 of 30 over all modules,
+19 of 20 in control logic). The survivor below is caught by no run, and it is
+listed as a weakness of the testbench, though a proof shows that it changes no
+output of the bus unit while the bus keeps the AHB-Lite rule on ``hready``.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no run catches it
-   * - ``sram_ce`` of bank 2 or bank 4 stuck at 1 (``bwl_ahb``)
-     - The SRAM then reads on every idle cycle. The shadows load only at A+2
-       and a window read takes its data at the end of its own read, so the
-       extra reads reach no output.
    * - ``ctrl_capture`` dropped from ``sequence_busy`` (``bwl_ahb``)
-     - PENDING then drops during the CTRL write's own data phase, while
-       ``hreadyout`` is low, so no STATUS read can see it.
+     - PENDING then drops during the CTRL write's own wait state, while
+       ``hreadyout`` is low, so no transfer is sampled and no STATUS read can
+       see it. ``make prove-mutant`` proves the bus unit's outputs equal to the
+       RTL's from an all-zero start, assuming only that ``hready`` is low while
+       ``hreadyout`` is low. Without that assumption the outputs differ, so
+       only a master that breaks AHB-Lite can see the mutant.

@@ -494,6 +494,6 @@ In functional mode ``scan_en`` and ``test_mode`` are 0. For scan shift, set both
 to 1, hold ``rst_n`` and ``hresetn`` high, and run both clocks at 10 ns.
 ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. Chains 0 to 6 are
 clocked by ``clk`` and chain 7 by ``hclk``. The chain lengths and polarities of
-the frozen layout (commit ``d44faad``) are given in *Integration notes*, section
+the released layout are given in *Integration notes*, section
 "Scan". A scan test destroys the register state and can write the SRAMs, so a
 power-up reset and a reload of the coefficients must follow it.

@@ -609,10 +609,10 @@ the 3% is shared. The block's own drop, fed at its M9 pins, is held to 1% in the
 project's sign-off configuration, and 2% is left to the chip's grid down to those
 pins.
 
-Run ``ir_1`` (commit ``60a6638``) measured the block's static drop at 0.60% on
-``VDD`` and 0.58% on ``VSS``, at the SRAMs' supply pins (see *IR drop at the
-SRAMs*, section "Result"). The frozen layout keeps that run's netlist, grid and
-outline.
+The whole sign-off run ``so_outline53`` measured the block's static drop at
+0.60% on ``VDD`` and 0.58% on ``VSS``, at the SRAMs' supply pins. The grid is
+the one that run ``ir_1`` first brought under 1% (see *IR drop at the SRAMs*,
+section "Result").
 
 Clocking
 --------
@@ -771,10 +771,10 @@ Checks
 
 The sign-off command judges simulation, equivalence, crossings, timing in both
 modes at SS and FF, layout, power grid, IR drop, DRC and LVS. The targets that it
-does not measure are covered as follows. The results come from the layout of
-the frozen RTL (``make final`` and ``make own-checks`` at commit ``d44faad``),
+does not measure are covered as follows. The results come from the layout at
+the present outline (run ``outline_53``, ``make final`` and ``make own-checks``),
 apart from latency and throughput, which come from the testbench runs of the
-whole sign-off run ``so_final`` (``make signoff`` at commit ``e066f8e``).
+whole sign-off run ``so_outline53`` on that layout.
 
 .. list-table::
    :header-rows: 1
@@ -788,19 +788,19 @@ whole sign-off run ``so_final`` (``make signoff`` at commit ``e066f8e``).
      - 7 cycles on every word, at most 10
      - every testbench run (figures ``bench_min_latency_cycles`` and
        ``bench_max_latency_cycles``)
-     - 7 cycles in all eleven runs, spread 0 (``so_final``)
+     - 7 cycles in all eleven runs, spread 0 (``so_outline53``)
    * - throughput
      - 4 samples per cycle
      - the sustained workload run (figure ``bench_samples_per_cycle``)
-     - 4 (``so_final``)
+     - 4 (``so_outline53``)
    * - stage table
      - no stage negative at SS
      - the project's stage table script on the routed database
-     - worst +169.7 ps at ``csa``, table below
+     - worst +215.3 ps at ``cpa``, table below
    * - SLVT share
      - at most 32% of cells
      - the project's script on the final netlist
-     - 0.33% (83 of 24,825 cells)
+     - 0.36% (88 of 24,670 cells)
    * - utilization
      - 53% of the notched core (52.75% to 53.25%)
      - the project's floorplan check
@@ -819,7 +819,7 @@ SS over the paths that end at that stage's registers, and one more row for the
 paths from the ``out`` registers to ``out_*``. The script also reports the
 other register groups and the bus ports.
 
-.. list-table:: Stage table at SS (``make own-checks`` at commit ``d44faad``)
+.. list-table:: Stage table at SS (run ``outline_53``, ``make own-checks``)
    :header-rows: 1
 
    * - Stage or path
@@ -827,46 +827,46 @@ other register groups and the bus ports.
      - Worst setup slack (ps)
    * - ``in`` registers
      - 464
-     - 353.5
+     - 363.7
    * - ``pre`` registers
      - 884
-     - 194.1
+     - 216.7
    * - ``pp`` registers
      - 3,604
-     - 190.7
+     - 232.6
    * - ``csa`` registers
      - 612
-     - 169.7
+     - 216.1
    * - ``cpa`` registers
      - 236
-     - 193.9
+     - 215.3
    * - ``rnd`` registers
      - 100
-     - 217.9
+     - 252.9
    * - ``out`` registers
      - 100
-     - 453.8
+     - 556.3
    * - ``out`` registers to ``out_*``
      - 50
-     - 222.9
+     - 233.0
    * - active coefficients
      - 420
-     - 381.1
+     - 447.7
    * - shadow registers
      - 280
-     - 3,685.0
+     - 3,687.6
    * - AHB registers
      - 78
-     - 844.4
+     - 854.7
    * - SRAM inputs
      - 180
-     - 1,591.8
+     - 1,665.2
    * - AHB outputs
      - 31
-     - 1,546.5
+     - 1,557.0
 
-The worst path of ``csa`` runs from the ``pp`` registers of phase 2 into its
-adder tree. The SRAM's timing view is typical only, so the slacks of the shadow
+The worst path of ``cpa`` runs from the ``csa`` registers of phase 0 through its
+carry-propagate adder, and ``csa`` and ``pre`` lie within 1.4 ps of it. The SRAM's timing view is typical only, so the slacks of the shadow
 registers, SRAM inputs and AHB outputs, whose worst paths start or end at an
 SRAM pin, are estimates.
 

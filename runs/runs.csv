@@ -11,3 +11,9 @@ ir_0,22097 cells at 20 taps,final,0.187,0,0.0106,0,0,3982,24851,layout_ir_drop.r
 ir_1,22097 cells at 20 taps,final,0.170,0,0.0109,0,0,3981,24825,layout_ir_drop.rst
 so_full2,22097 cells at 20 taps,signoff (whole run),0.195,0,0.0104,0,0,3506,24825,signoff_final.rst
 so_final,22097 cells at 20 taps,signoff (make signoff),0.195,0,0.0104,0,0,3506,24825,signoff_final.rst
+outline_53a,22097 cells at 20 taps,final (no hold ECO),0.215,0,0.0019,0,0,3991,24642,layout_outline53.rst
+so_53,22097 cells at 20 taps,signoff (whole run; hold failed),0.221,0,-0.0015,0,0,,24642,layout_outline53.rst
+flow54,22097 cells at 20 taps,final (hold margins 5 ps; not kept),0.205,0,0.0021,0,0,,24628,layout_outline53.rst
+so_55,22097 cells at 20 taps,signoff (whole run; slew failed),,0,,0,0,,,layout_outline53.rst
+outline_53,22097 cells at 20 taps,final (hold ECO),0.215,0,0.0114,0,0,3993,24675,layout_outline53.rst
+so_outline53,22097 cells at 20 taps,signoff (whole run),0.221,0,0.0088,0,0,3518,24670,layout_outline53.rst
