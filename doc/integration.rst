@@ -12,9 +12,13 @@ override.
 Status
 ------
 
-The views of this release come from the routed layout of commit ``d66573f``
-(run ``outline_53``, ``make final views handoff``). The whole sign-off run
-``so_outline53`` judged that layout.
+The views come from the routed layout that ``make final views handoff`` builds
+from commit ``d66573f`` (run ``outline_53``). The whole sign-off run
+``so_outline53`` on that layout gave SIGNOFF PASS, with every goal of the
+specification's limits met and the project's own checks passing, and
+``signoff/pending`` is empty. The README names the same commit and run, and
+both documents change together. Figures that rest on the SRAMs' typical-only
+timing view or on their assumed 1.5 mW are estimates.
 
 Views
 -----

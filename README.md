@@ -11,40 +11,50 @@ flat in ASAP7, and the chip places four copies of it.
 
 ![Routed layout](runs/final.png)
 
-The block is not signed off at the current limits. They now hold the outline
-to a bounding box of 8,020 um² to 8,097 um², at which the netlist starts at 53%
-of the notched core, and the outline frozen with the RTL (8,143.8 um²) is over
-that, as `signoff/pending` lists. The last sign-off at the earlier limits was
-`make signoff` from a clean checkout of commit `e066f8e` (run `so_final`), which
-gave SIGNOFF PASS from the sign-off command with the project's own checks
-passing. The table below is from that run.
+The layout at the present outline passed a whole sign-off run: `signoff run`
+on the layout that `make final` builds from commit `d66573f` (run
+`so_outline53`) gave SIGNOFF PASS, with every goal of the specification's limits
+met, the die area of 8,044.6 um² included, and the project's own checks passed.
+`signoff/pending` is empty. The earlier outline (8,143.8 um²) was signed off at
+commit `e066f8e` (run `so_final`) under limits that had no die-area goal. The
+integration notes name the same commit and run in their status, and both
+documents change together.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample clock, setup at SS, 0.63 V, 100 C, 5% OCV | 0.941 ns, slack >= 0 | +0.195 ns | so_final |
-| Hold at SS and FF, both modes | slack >= 0 | +0.010 ns (FF) | so_final |
-| Worst pipeline stage (stage table) | no stage negative | +169.7 ps (`csa`) | so_final |
-| Latency, port to port | fixed, at most 10 cycles | 7 cycles in all 11 runs | so_final |
-| Throughput | 4 samples a cycle | 4.0 | so_final |
-| Cells | about 50,000 | 22,097 synthesized, 24,825 placed | so_final |
-| SLVT share | at most 32% | 0.33% | so_final |
-| Static IR drop, block's share | at most 1% of the 3% budget | 0.60% (VDD), 0.58% (VSS) | so_final, ir_1 |
-| Power, workload | none | 20.4 mW, 11.5 mW of it the SRAMs' 1.5 mW each | so_final |
-| Outline | 1.5:1, notch 30% x 40% at the northeast | 110.484 x 73.710 um, notch 33.156 x 29.700 um | so_final |
-| Utilization of the notched core at the start | 53% | 52.4% | floorplan check, `make ci` |
-| Port registers from the mean clock arrival | within 30 ps | 8.6 ps | so_final |
-| DRC, LVS, routing | clean | 0 markers, 0 router violations | so_final |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 30 of 30 and 17 of 20 | so_final |
+| Sample clock, setup at SS, 0.63 V, 100 C, 5% OCV | 0.941 ns, slack >= 0 | +0.221 ns | so_outline53 |
+| Hold at SS and FF, both modes | slack >= 0 | +0.009 ns (FF) | so_outline53 |
+| Worst pipeline stage (stage table) | no stage negative | +215.3 ps (`cpa`) | outline_53 |
+| Latency, port to port | fixed, at most 10 cycles | 7 cycles in all 11 runs | so_outline53 |
+| Throughput | 4 samples a cycle | 4.0 | so_outline53 |
+| Cells | about 50,000 | 22,097 synthesized, 24,670 placed | so_outline53 |
+| SLVT share | at most 32% | 0.36% | outline_53 |
+| Static IR drop, block's share | at most 1% of the 3% budget | 0.60% (VDD), 0.58% (VSS) | so_outline53 |
+| Power, workload | none | 20.41 mW: SRAMs 11.51 mW, standard cells 8.90 mW | so_outline53 |
+| Outline | 1.5:1, notch 30% x 40% at the northeast | 109.944 x 73.170 um (8,044.6 um²), notch 32.994 x 29.430 um | so_outline53 |
+| Utilization of the notched core at the start | 53% | 52.99% | outline_53, `make ci` |
+| Port registers from the mean clock arrival | within 30 ps | 8.3 ps | so_outline53 |
+| DRC, LVS, routing | clean | 0 markers, 0 router violations | so_outline53 |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 30 of 30 and 19 of 20 | so_outline53 |
+
+The power comes from the sign-off power check on the workload run. The SRAMs'
+11.51 mW are the specification's assumed 1.5 mW each (7.50 mW), which the
+sign-off configuration adds on top of 4.01 mW that their typical-only Liberty
+view gives. The standard cells' 8.90 mW split into 5.34 mW internal, 3.53 mW
+switching and 0.03 mW leakage, and by group into 4.58 mW in flip-flops,
+2.57 mW in logic and 1.74 mW in the clock trees.
 
 Figures that rest on the SRAMs' typical-only timing view (with its 10% derate)
 or on their assumed 1.5 mW are estimates. Two departures from the requirements
 are known. Even at 20 taps the block has under half the 50,000 cells of the
 estimate, and nothing was added to reach it. Twenty taps need five coefficient
-banks, so the block holds five 64x28 SRAMs rather than four. The tap count and
-its reasons are in the specification, section "Tap count". Three mutants in the
-bus unit survive every run, as `doc/design_review.rst` lists.
+banks, so the block holds five 64x28 SRAMs rather than four. Only 20 taps is
+closed. 14, 16 and 18 taps are simulated and not laid out (specification,
+section "Tap count"). One mutant in the bus unit survives every run, and a
+proof shows that it changes no output while the bus keeps the AHB-Lite rules,
+as `doc/design_review.rst` lists.
 
 ## Using the repository
 
@@ -61,14 +71,17 @@ scan checks.
 |---|---|
 | `make synth` | synthesis at SS into `build/synth/` |
 | `make place`, `make final` | the layout flow through placement, or to GDS |
-| `make views`, `make handoff` | LEF and Liberty at SS and FF, and the set of views for chip integration |
-| `make signoff` | the layout from the netlist to GDS, the whole sign-off run, and the project's own checks |
-| `make own-checks` | stage table, SLVT share, scan shift simulation and four-state reset check |
+| `make views`, `make handoff` | the abstract and Liberty of both modes at SS and FF, and the set of views for chip integration, each read back once |
+| `make update-views` | copies the built abstract and Liberty into `views/`, which the sign-off run compares with the ones it rebuilds |
+| `make signoff` | the layout from the netlist to GDS, the whole sign-off run, the project's own checks and the read-back of the views; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make own-checks` | stage table, SLVT share, scan shift simulation, four-state reset check, the proof of the surviving mutant and the testbench at 14, 16 and 18 taps |
+| `make hold-buffers` | hold buffers of the routed layout by endpoint class |
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off: only its verdict SIGNOFF PASS counts as signed off. Synthesis, layout,
 simulation and equivalence tools, their versions and the step each runs are in
-`tools/README.rst`. `build/` may be a link to a folder elsewhere.
+`tools/README.rst`. The proof of the surviving mutant runs SymbiYosys with
+Yosys and ABC. `build/` may be a link to a folder elsewhere.
 
 ## Documents
 
