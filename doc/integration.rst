@@ -12,13 +12,16 @@ override.
 Status
 ------
 
-The views come from the routed layout that ``make final views handoff`` builds
-from commit ``d66573f`` (run ``outline_53``). The whole sign-off run
-``so_outline53`` on that layout gave SIGNOFF PASS, with every goal of the
-specification's limits met and the project's own checks passing, and
-``signoff/pending`` is empty. The README names the same commit and run, and
-both documents change together. Figures that rest on the SRAMs' typical-only
-timing view or on their assumed 1.5 mW are estimates.
+The views are those of release 1.0, commit ``b6af7e5`` (tag ``v1.0``).
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit
+(run ``so_release``) built them and gave SIGNOFF PASS under the release bars,
+with every goal of the specification's limits met, the project's own checks
+passing and every view read back. ``signoff/pending`` is empty. The README names
+the same commit and run, and both documents change together. The figures below
+name the run that made them. Runs ``outline_53`` and ``so_outline53`` are the
+same layout, built and signed off from the same scripts before the release, and
+``so_release`` repeated their figures exactly. Figures that rest on the SRAMs'
+typical-only timing view or on their assumed 1.5 mW are estimates.
 
 Views
 -----

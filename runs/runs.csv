@@ -17,3 +17,4 @@ flow54,22097 cells at 20 taps,final (hold margins 5 ps; not kept),0.205,0,0.0021
 so_55,22097 cells at 20 taps,signoff (whole run; slew failed),,0,,0,0,,,layout_outline53.rst
 outline_53,22097 cells at 20 taps,final (hold ECO),0.215,0,0.0114,0,0,3993,24675,layout_outline53.rst
 so_outline53,22097 cells at 20 taps,signoff (whole run),0.221,0,0.0088,0,0,3518,24670,layout_outline53.rst
+so_release,22097 cells at 20 taps,signoff (make signoff --release),0.221,0,0.0088,0,0,3518,24670,signoff_release.rst

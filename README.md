@@ -11,35 +11,36 @@ flat in ASAP7, and the chip places four copies of it.
 
 ![Routed layout](runs/final.png)
 
-The layout at the present outline passed a whole sign-off run: `signoff run`
-on the layout that `make final` builds from commit `d66573f` (run
-`so_outline53`) gave SIGNOFF PASS, with every goal of the specification's limits
-met, the die area of 8,044.6 um² included, and the project's own checks passed.
-`signoff/pending` is empty. The earlier outline (8,143.8 um²) was signed off at
-commit `e066f8e` (run `so_final`) under limits that had no die-area goal. The
-integration notes name the same commit and run in their status, and both
-documents change together.
+The block is signed off and released as 1.0: `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit `b6af7e5` (tag
+`v1.0`, run `so_release`) gave SIGNOFF PASS under the release bars, with every
+goal of the specification's limits met, the die area of 8,044.6 um² included,
+and the project's own checks and the read-back of every view passed.
+`signoff/pending` is empty. The integration notes name the same commit and run
+in their status, and both documents change together.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample clock, setup at SS, 0.63 V, 100 C, 5% OCV | 0.941 ns, slack >= 0 | +0.221 ns | so_outline53 |
-| Hold at SS and FF, both modes | slack >= 0 | +0.009 ns (FF) | so_outline53 |
-| Worst pipeline stage (stage table) | no stage negative | +215.3 ps (`cpa`) | outline_53 |
-| Latency, port to port | fixed, at most 10 cycles | 7 cycles in all 11 runs | so_outline53 |
-| Throughput | 4 samples a cycle | 4.0 | so_outline53 |
-| Cells | about 50,000 | 22,097 synthesized, 24,670 placed | so_outline53 |
-| SLVT share | at most 32% | 0.36% | outline_53 |
-| Static IR drop, block's share | at most 1% of the 3% budget | 0.60% (VDD), 0.58% (VSS) | so_outline53 |
-| Power, workload | none | 20.41 mW: SRAMs 11.51 mW, standard cells 8.90 mW | so_outline53 |
-| Outline | 1.5:1, notch 30% x 40% at the northeast | 109.944 x 73.170 um (8,044.6 um²), notch 32.994 x 29.430 um | so_outline53 |
+| Sample clock, setup at SS, 0.63 V, 100 C, 5% OCV | 0.941 ns, slack >= 0 | +0.221 ns | so_release |
+| Hold at SS and FF, both modes | slack >= 0 | +0.009 ns (FF) | so_release |
+| Worst pipeline stage (stage table) | no stage negative | +215.3 ps (`cpa`) | so_release |
+| Latency, port to port | fixed, at most 10 cycles | 7 cycles in all 11 runs | so_release |
+| Throughput | 4 samples a cycle | 4.0 | so_release |
+| Cells | about 50,000 | 22,097 synthesized, 24,670 placed | so_release |
+| SLVT share | at most 32% | 0.36% | so_release |
+| Static IR drop, block's share | at most 1% of the 3% budget | 0.60% (VDD), 0.58% (VSS) | so_release |
+| Power, workload | none | 20.41 mW: SRAMs 11.51 mW, standard cells 8.90 mW | so_release |
+| Outline | 1.5:1, notch 30% x 40% at the northeast | 109.944 x 73.170 um (8,044.6 um²), notch 32.994 x 29.430 um | so_release |
 | Utilization of the notched core at the start | 53% | 52.99% | outline_53, `make ci` |
-| Port registers from the mean clock arrival | within 30 ps | 8.3 ps | so_outline53 |
-| DRC, LVS, routing | clean | 0 markers, 0 router violations | so_outline53 |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 30 of 30 and 19 of 20 | so_outline53 |
+| Port registers from the mean clock arrival | within 30 ps | 8.3 ps | so_release |
+| DRC, LVS, routing | clean | 0 markers, 0 router violations | so_release |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 30 of 30 and 19 of 20 | so_release |
 
-The power comes from the sign-off power check on the workload run. The SRAMs'
+The table comes from run `so_release`, the sign-off command's figures and the
+project's own checks. The power comes from the sign-off power check on the
+workload run. The SRAMs'
 11.51 mW are the specification's assumed 1.5 mW each (7.50 mW), which the
 sign-off configuration adds on top of 4.01 mW that their typical-only Liberty
 view gives. The standard cells' 8.90 mW split into 5.34 mW internal, 3.53 mW
@@ -55,6 +56,35 @@ closed. 14, 16 and 18 taps are simulated and not laid out (specification,
 section "Tap count"). One mutant in the bus unit survives every run, and a
 proof shows that it changes no output while the bus keeps the AHB-Lite rules,
 as `doc/design_review.rst` lists.
+
+## Release 1.0
+
+Release 1.0 is commit `b6af7e5`, tagged `v1.0`. Its sign-off run is
+`so_release` (`runs/signoff_release.rst`).
+
+- Closed: every target of the specification and every goal of its limits, in
+  both modes at SS and FF, with the stage table, scan shift, four-state reset,
+  SLVT share and floorplan checks of the project. The hand-off set (GDS, LEF
+  with the notched outline, routed netlist, SPEF, the SDC of each mode and
+  Liberty of each mode at SS and FF) is built by `make handoff`, and the LEF and
+  Liberty are committed in `views/`.
+- Open: nothing stands in `signoff/pending`. The weaknesses that stay listed
+  are the one surviving mutant of the bus unit, which a proof shows to change no
+  output under the AHB-Lite rules, the five SRAMs in place of four, a cell count
+  under half the estimate, and the tap counts other than 20, which are
+  simulated but not closed.
+- Estimates: paths and power at the SRAMs rest on their typical-only view and on
+  the specification's assumed 1.5 mW each. DRC was judged on 36 of the 88
+  windows that the sign-off command draws.
+
+The views are ready for integration. The chip's owner has not accepted them
+yet. At the top you have to define a layer of type OVERLAP in the technology
+LEF, apply 5% on-chip variation to the models, allow about 11 ps more clock to
+output on `hrdata` than the models give, give `rst_n` its own exception, balance
+the four instances' `clk` pins with the insertion delays in the notes, time the
+scan paths between instances with the shift-mode models, and hold your grid's
+drop down to the block's M9 pins to 2%. `doc/integration.rst` gives each of
+these.
 
 ## Using the repository
 
