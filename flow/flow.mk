@@ -80,9 +80,9 @@ $(FLOW_DIR)/7_eco.odb: flow/hold_eco.tcl $(FLOW_INPUTS) $(FLOW_DIR)/7_route.odb
 $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(FINAL_DIR)/bwl_fir.def &: flow/final.tcl $(FLOW_INPUTS) $(FLOW_DIR)/7_eco.odb
 	$(call run_stage,flow/final.tcl,8_final)
 
-$(FINAL_DIR)/bwl_fir.gds: flow/merge_gds.py $(FINAL_DIR)/bwl_fir.def
-	$(PYTHON_EXE) flow/merge_gds.py --platform $(PLATFORM_DIR) --def $(FINAL_DIR)/bwl_fir.def --out $@ \
-		2>&1 | tee $(FLOW_LOGS)/gds.log
+$(FINAL_DIR)/bwl_fir.gds: flow/merge_gds.py $(FINAL_DIR)/bwl_fir.def $(FINAL_DIR)/bwl_fir_outline.json
+	$(PYTHON_EXE) flow/merge_gds.py --platform $(PLATFORM_DIR) --def $(FINAL_DIR)/bwl_fir.def \
+		--outline $(FINAL_DIR)/bwl_fir_outline.json --out $@ 2>&1 | tee $(FLOW_LOGS)/gds.log
 
 # Hand-off views
 include flow/views.mk

@@ -1,10 +1,37 @@
 """GDS merge of the final layout."""
 
 import argparse
+import json
 import os
+import re
 import sys
 
 import klayout.db as db
+
+
+def draw_outline(layout, top, platform, outline_path):
+    with open(os.path.join(platform, "KLayout", "asap7.lyt")) as handle:
+        found = re.search(r"'DIEAREA : (\d+)/(\d+)'", handle.read())
+    if not found:
+        sys.exit("merge_gds: the platform's layer map has no DIEAREA layer")
+    with open(outline_path) as handle:
+        outline = json.load(handle)
+    die_lx, die_ly, die_ux, die_uy = outline["die"]
+    notch_x, notch_y, notch_ux, notch_uy = outline["notch"]
+    if abs(notch_ux - die_ux) > 1e-3 or abs(notch_uy - die_uy) > 1e-3:
+        sys.exit(f"merge_gds: the notch {outline['notch']} is not at the northeast corner of {outline['die']}")
+
+    boundary = layout.layer(int(found.group(1)), int(found.group(2)))
+    old = top.shapes(boundary)
+    if old.size() != 1 or db.Region(old).bbox() != db.DBox(die_lx, die_ly, die_ux, die_uy).to_itype(layout.dbu):
+        sys.exit(f"merge_gds: expected the die box alone on {found.group(1)}/{found.group(2)}, found {old.size()} shapes")
+    old.clear()
+    corners = [(die_lx, die_ly), (die_ux, die_ly), (die_ux, notch_y), (notch_x, notch_y), (notch_x, die_uy),
+               (die_lx, die_uy)]
+    shape = db.DPolygon([db.DPoint(x, y) for x, y in corners])
+    top.shapes(boundary).insert(shape.to_itype(layout.dbu))
+    print(f"merge_gds: boundary on {found.group(1)}/{found.group(2)} drawn as the L "
+          + " ".join(f"({x:.3f}, {y:.3f})" for x, y in corners))
 
 
 def main():
@@ -12,6 +39,7 @@ def main():
     parser.add_argument("--platform", required=True, help="the ASAP7 platform folder")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--out", required=True, help="GDS to write")
+    parser.add_argument("--outline", help="die and notch as JSON; without it the boundary stays the DEF's box")
     parser.add_argument("--top", default="bwl_fir")
     arguments = parser.parse_args()
     platform = arguments.platform
@@ -59,6 +87,11 @@ def main():
         sys.exit(f"merge_gds: {len(empty)} cells without shapes, such as {empty[0]}")
     vias = [cell.name for cell in layout.each_cell() if cell.name.startswith("VIA")]
     print(f"merge_gds: {layout.cells()} cells, {len(vias)} via cells")
+
+    # Redraw the boundary as the L of the outline. The DEF's die area is a
+    # rectangle, which would cover the notch that holds the trigger block.
+    if arguments.outline:
+        draw_outline(layout, top, platform, arguments.outline)
 
     layout.write(arguments.out)
     print(f"merge_gds: wrote {arguments.out}")

@@ -38,7 +38,7 @@ HANDOFF_BUILT = bwl_fir.gds bwl_fir.lef bwl_fir.v bwl_fir.spef $(notdir $(VIEW_L
 HANDOFF_SDC = bwl_fir_func.sdc bwl_fir_shift.sdc
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_BUILT) $(HANDOFF_SDC))
 HANDOFF_LIBS = $(addprefix $(HANDOFF_DIR)/,$(notdir $(VIEW_LIBS)))
-READ_LOGS = $(addprefix $(READ_DIR)/,abstract.log abstract_box.log gds.log \
+READ_LOGS = $(addprefix $(READ_DIR)/,abstract.log abstract_box.log gds.log gds_box.log \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),netlist_$(mode)_$(corner).log liberty_$(mode)_$(corner).log)))
 
 .PHONY: handoff-views
@@ -92,6 +92,21 @@ $(READ_DIR)/gds.log: scripts/gds_read.py $(HANDOFF_DIR)/bwl_fir.gds $(HANDOFF_DI
 	mkdir -p $(READ_DIR)
 	$(PYTHON_EXE) scripts/gds_read.py $(HANDOFF_DIR)/bwl_fir.gds --platform $(PLATFORM_DIR) --lef $(HANDOFF_DIR)/bwl_fir.lef \
 		--outline $(FINAL_DIR)/bwl_fir_outline.json 2>&1 | tee $@
+
+# The check must fail on the GDS as the DEF alone gives it, whose boundary is
+# the bounding box
+$(READ_DIR)/gds_box.log: scripts/gds_read.py flow/merge_gds.py $(FINAL_DIR)/bwl_fir.def $(HANDOFF_DIR)/bwl_fir.lef \
+		$(FINAL_DIR)/bwl_fir_outline.json
+	mkdir -p $(READ_DIR)
+	$(PYTHON_EXE) flow/merge_gds.py --platform $(PLATFORM_DIR) --def $(FINAL_DIR)/bwl_fir.def \
+		--out $(READ_DIR)/bwl_fir_box.gds > $@.run 2>&1
+	if $(PYTHON_EXE) scripts/gds_read.py $(READ_DIR)/bwl_fir_box.gds --platform $(PLATFORM_DIR) \
+			--lef $(HANDOFF_DIR)/bwl_fir.lef --outline $(FINAL_DIR)/bwl_fir_outline.json >> $@.run 2>&1; then \
+		echo "views: FAIL: the GDS check passed the bounding-box boundary (see $@.run)"; exit 1; \
+	fi
+	grep -q 'gds_read: FAIL: the boundary on' $@.run
+	{ grep -E '^(read_back|gds_read):' $@.run; echo "read_back: gds bwl_fir_box.gds: failed as it must, $$(grep -c 'gds_read: FAIL' $@.run) faults"; } > $@
+	rm $@.run $(READ_DIR)/bwl_fir_box.gds
 
 # Netlist and parasitics under each mode's constraints, one corner a session
 READ_NETLIST = READ_NETLIST=$(HANDOFF_DIR)/bwl_fir.v READ_SPEF=$(HANDOFF_DIR)/bwl_fir.spef

@@ -22,6 +22,7 @@ def main():
 
     with open(arguments.outline) as handle:
         outline = json.load(handle)
+    die_lx, die_ly, die_ux, die_uy = outline["die"]
     notch_x, notch_y = outline["notch"][:2]
 
     # Take the die outline's layer from the platform's layer map
@@ -51,9 +52,23 @@ def main():
         pins = set(re.findall(r"^\s*PIN\s+(\S+)", handle.read(), re.MULTILINE))
     print(f"read_back: gds {name}: {len(labels)} pin labels, {len(pins)} pins in {os.path.basename(arguments.lef)}")
 
+    # Hold the boundary layer to the L of the outline
+    faults = []
+    corners = [(die_lx, die_ly), (die_ux, die_ly), (die_ux, notch_y), (notch_x, notch_y), (notch_x, die_uy),
+               (die_lx, die_uy)]
+    expected = db.Region(db.DPolygon([db.DPoint(x, y) for x, y in corners]).to_itype(layout.dbu))
+    boundary_index = layout.find_layer(*outline_layer)
+    boundary = db.Region() if boundary_index is None else db.Region(top.begin_shapes_rec(boundary_index))
+    drawn = "; ".join(" ".join(f"({point.x * layout.dbu:.3f}, {point.y * layout.dbu:.3f})"
+                               for point in polygon.each_point_hull()) for polygon in boundary.merged().each())
+    print(f"read_back: gds {name}: boundary {outline_layer[0]}/{outline_layer[1]} holds "
+          f"{boundary.count()} shapes: {drawn or 'none'}")
+    if boundary.is_empty() or not (boundary.merged() ^ expected).is_empty():
+        faults.append(f"the boundary on {outline_layer[0]}/{outline_layer[1]} is not the L of the outline, "
+                      f"{' '.join(f'({x:.3f}, {y:.3f})' for x, y in corners)}")
+
     # Count what lies in the notch, each layer on its own, searching the
     # whole hierarchy. Shapes that only touch the notch's edges are not in it.
-    faults = []
     notch = db.DBox(notch_x, notch_y, box.right + 1.0, box.top + 1.0).to_itype(layout.dbu).enlarged(-1, -1)
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -62,13 +77,11 @@ def main():
         while not shapes.at_end():
             count += 1
             shapes.next()
-        if count == 0:
+        # The search goes by bounding box, and the L's box covers the notch,
+        # so the boundary is left to the check above
+        if count == 0 or (info.layer, info.datatype) == outline_layer:
             continue
-        if (info.layer, info.datatype) == outline_layer:
-            print(f"read_back: gds {name}: the die outline layer {info.layer}/{info.datatype} "
-                  f"is the bounding box, {count} shape over the notch")
-        else:
-            faults.append(f"{count} shapes on {info.layer}/{info.datatype} lie in the notch")
+        faults.append(f"{count} shapes on {info.layer}/{info.datatype} lie in the notch")
 
     if labels != pins:
         faults.append(f"labels without a pin: {sorted(labels - pins)}, pins without a label: {sorted(pins - labels)}")
@@ -76,8 +89,8 @@ def main():
         print(f"gds_read: FAIL: {fault}")
     if faults:
         sys.exit(1)
-    print(f"gds_read: PASS: every pin has its label and no drawn layer reaches into the notch "
-          f"x > {notch_x:.3f} um, y > {notch_y:.3f} um")
+    print(f"gds_read: PASS: every pin has its label, the boundary is the L and no drawn layer reaches into "
+          f"the notch x > {notch_x:.3f} um, y > {notch_y:.3f} um")
 
 
 if __name__ == "__main__":
