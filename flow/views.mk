@@ -35,11 +35,12 @@ $(FINAL_DIR)/bwl_fir_shift_%.lib: flow/views.tcl $(FLOW_DIR)/8_final.odb $(FLOW_
 HANDOFF_DIR ?= $(BUILD)/handoff
 READ_DIR = $(HANDOFF_DIR)/read_back
 HANDOFF_BUILT = bwl_fir.gds bwl_fir.lef bwl_fir.v bwl_fir.spef $(notdir $(VIEW_LIBS))
-HANDOFF_SDC = bwl_fir_func.sdc bwl_fir_shift.sdc
+HANDOFF_SDC = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),bwl_fir_$(mode)_$(corner).sdc))
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_BUILT) $(HANDOFF_SDC))
 HANDOFF_LIBS = $(addprefix $(HANDOFF_DIR)/,$(notdir $(VIEW_LIBS)))
 READ_LOGS = $(addprefix $(READ_DIR)/,abstract.log abstract_box.log gds.log gds_box.log \
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),netlist_$(mode)_$(corner).log liberty_$(mode)_$(corner).log)))
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),netlist_$(mode)_$(corner).log \
+	sdc_$(mode)_$(corner).log liberty_$(mode)_$(corner).log)) sdc_helper.log)
 
 .PHONY: handoff-views
 
@@ -53,9 +54,29 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_BUILT)): $(HANDOFF_DIR)/%: $(FINAL_DIR)/%
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC)): $(HANDOFF_DIR)/%: constraints/%
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+# Reference pins of the port budgets, as each mode's constraints find them on
+# the hand-off netlist with one corner loaded, as sign-off times it
+SDC_REFERENCE_DIR = $(HANDOFF_DIR)/sdc_reference
+SDC_REFERENCE = flow/sdc_reference.tcl $(HANDOFF_DIR)/bwl_fir.v $(HANDOFF_DIR)/bwl_fir.spef
+
+$(SDC_REFERENCE_DIR)/bwl_fir_func_%.csv: $(SDC_REFERENCE) $(FUNC_SDC)
+	mkdir -p $(SDC_REFERENCE_DIR)
+	$(call run_stage,flow/sdc_reference.tcl,sdc_reference_func_$*,FLOW_SDC=$(FUNC_SDC) VIEW_CORNER=$* \
+		READ_NETLIST=$(HANDOFF_DIR)/bwl_fir.v READ_SPEF=$(HANDOFF_DIR)/bwl_fir.spef SDC_REFERENCES=$@)
+
+$(SDC_REFERENCE_DIR)/bwl_fir_shift_%.csv: $(SDC_REFERENCE) $(SHIFT_SDC)
+	mkdir -p $(SDC_REFERENCE_DIR)
+	$(call run_stage,flow/sdc_reference.tcl,sdc_reference_shift_$*,FLOW_SDC=$(SHIFT_SDC) VIEW_CORNER=$* \
+		READ_NETLIST=$(HANDOFF_DIR)/bwl_fir.v READ_SPEF=$(HANDOFF_DIR)/bwl_fir.spef SDC_REFERENCES=$@)
+
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(SDC_REFERENCE_DIR)/bwl_fir_$(mode)_$(corner).csv))
+
+# Constraints of each mode and corner that need no sign-off helper
+$(HANDOFF_DIR)/bwl_fir_func_%.sdc: flow/handoff_sdc.py $(FUNC_SDC) $(SDC_REFERENCE_DIR)/bwl_fir_func_%.csv
+	python3 flow/handoff_sdc.py $(FUNC_SDC) --references $(SDC_REFERENCE_DIR)/bwl_fir_func_$*.csv --corner $* --out $@
+
+$(HANDOFF_DIR)/bwl_fir_shift_%.sdc: flow/handoff_sdc.py $(SHIFT_SDC) $(SDC_REFERENCE_DIR)/bwl_fir_shift_%.csv
+	python3 flow/handoff_sdc.py $(SHIFT_SDC) --references $(SDC_REFERENCE_DIR)/bwl_fir_shift_$*.csv --corner $* --out $@
 
 # Run one read-back script in the layout tool, logged to the target:
 # $(call read_back,SCRIPT,VARIABLES)
@@ -108,22 +129,46 @@ $(READ_DIR)/gds_box.log: scripts/gds_read.py flow/merge_gds.py $(FINAL_DIR)/bwl_
 	{ grep -E '^(read_back|gds_read):' $@.run; echo "read_back: gds bwl_fir_box.gds: failed as it must, $$(grep -c 'gds_read: FAIL' $@.run) faults"; } > $@
 	rm $@.run $(READ_DIR)/bwl_fir_box.gds
 
-# Netlist and parasitics under each mode's constraints, one corner a session
+# Netlist and parasitics under each mode's own constraints, one corner a
+# session, then under the hand-off constraints with every source refused.
+# Both must give the same slacks.
 READ_NETLIST = READ_NETLIST=$(HANDOFF_DIR)/bwl_fir.v READ_SPEF=$(HANDOFF_DIR)/bwl_fir.spef
+READ_NETLIST_FILES = flow/netlist_read.tcl $(HANDOFF_DIR)/bwl_fir.v $(HANDOFF_DIR)/bwl_fir.spef
 
-$(READ_DIR)/netlist_func_%.log: flow/netlist_read.tcl $(HANDOFF_DIR)/bwl_fir.v $(HANDOFF_DIR)/bwl_fir.spef $(HANDOFF_DIR)/bwl_fir_func.sdc
-	$(call read_back,flow/netlist_read.tcl,$(READ_NETLIST) FLOW_SDC=$(HANDOFF_DIR)/bwl_fir_func.sdc VIEW_CORNER=$*)
+$(READ_DIR)/netlist_func_%.log: $(READ_NETLIST_FILES) $(FUNC_SDC)
+	$(call read_back,flow/netlist_read.tcl,$(READ_NETLIST) FLOW_SDC=$(FUNC_SDC) VIEW_CORNER=$* \
+		READ_SLACKS=$(READ_DIR)/slack_func_$*.txt)
 
-$(READ_DIR)/netlist_shift_%.log: flow/netlist_read.tcl $(HANDOFF_DIR)/bwl_fir.v $(HANDOFF_DIR)/bwl_fir.spef $(HANDOFF_DIR)/bwl_fir_shift.sdc
-	$(call read_back,flow/netlist_read.tcl,$(READ_NETLIST) FLOW_SDC=$(HANDOFF_DIR)/bwl_fir_shift.sdc VIEW_CORNER=$*)
+$(READ_DIR)/netlist_shift_%.log: $(READ_NETLIST_FILES) $(SHIFT_SDC)
+	$(call read_back,flow/netlist_read.tcl,$(READ_NETLIST) FLOW_SDC=$(SHIFT_SDC) VIEW_CORNER=$* \
+		READ_SLACKS=$(READ_DIR)/slack_shift_$*.txt)
+
+$(READ_DIR)/sdc_func_%.log: $(READ_NETLIST_FILES) $(HANDOFF_DIR)/bwl_fir_func_%.sdc $(READ_DIR)/netlist_func_%.log
+	$(call read_back,flow/netlist_read.tcl,$(READ_NETLIST) FLOW_SDC=$(HANDOFF_DIR)/bwl_fir_func_$*.sdc VIEW_CORNER=$* \
+		READ_STANDALONE=1 READ_AGAINST=$(READ_DIR)/slack_func_$*.txt)
+
+$(READ_DIR)/sdc_shift_%.log: $(READ_NETLIST_FILES) $(HANDOFF_DIR)/bwl_fir_shift_%.sdc $(READ_DIR)/netlist_shift_%.log
+	$(call read_back,flow/netlist_read.tcl,$(READ_NETLIST) FLOW_SDC=$(HANDOFF_DIR)/bwl_fir_shift_$*.sdc VIEW_CORNER=$* \
+		READ_STANDALONE=1 READ_AGAINST=$(READ_DIR)/slack_shift_$*.txt)
+
+# The same session must stop on the block's own constraints, which source the helper
+$(READ_DIR)/sdc_helper.log: $(READ_NETLIST_FILES) $(FUNC_SDC) $(READ_DIR)/netlist_func_ss.log
+	mkdir -p $(READ_DIR)
+	if FLOW_OUT=$(READ_DIR) $(READ_NETLIST) FLOW_SDC=$(FUNC_SDC) VIEW_CORNER=ss READ_STANDALONE=1 \
+			READ_AGAINST=$(READ_DIR)/slack_func_ss.txt $(PNR) flow/netlist_read.tcl > $@.run 2>&1; then \
+		echo "views: FAIL: the stand-alone read-back passed $(FUNC_SDC), which sources the helper (see $@.run)"; exit 1; \
+	fi
+	grep -q 'FLOW-FAIL: .* refused, because the constraints must stand alone' $@.run
+	{ cat $@.run; echo "read_back: constraints $(notdir $(FUNC_SDC)) without the helper: failed as they must, stopping at line $$(sed -n 's/.*sdc, \([0-9]*\) source.*/\1/p' $@.run | head -1)"; } > $@
+	rm $@.run
 
 # Each model in a wrapper, with the abstract; the functional ones also give
 # the port timing that the top sees
 READ_MODEL = flow/liberty_read.tcl flow/port_timing.tcl $(HANDOFF_DIR)/bwl_fir.lef $(READ_DIR)/tech_overlap.lef
 
-$(READ_DIR)/liberty_func_%.log: $(HANDOFF_DIR)/bwl_fir_func_%.lib $(READ_MODEL) $(HANDOFF_DIR)/bwl_fir_func.sdc
+$(READ_DIR)/liberty_func_%.log: $(HANDOFF_DIR)/bwl_fir_func_%.lib $(READ_MODEL) $(HANDOFF_DIR)/bwl_fir_func_%.sdc
 	$(call read_back,flow/liberty_read.tcl,$(READ_ABSTRACT) READ_LEF=$(HANDOFF_DIR)/bwl_fir.lef READ_LIBERTY=$< \
-		READ_SDC=$(HANDOFF_DIR)/bwl_fir_func.sdc VIEW_MODE=func VIEW_CORNER=$* VIEW_TABLE_DIR=$(READ_DIR))
+		READ_SDC=$(HANDOFF_DIR)/bwl_fir_func_$*.sdc VIEW_MODE=func VIEW_CORNER=$* VIEW_TABLE_DIR=$(READ_DIR))
 
 $(READ_DIR)/liberty_shift_%.log: $(HANDOFF_DIR)/bwl_fir_shift_%.lib $(READ_MODEL)
 	$(call read_back,flow/liberty_read.tcl,$(READ_ABSTRACT) READ_LEF=$(HANDOFF_DIR)/bwl_fir.lef READ_LIBERTY=$< \
