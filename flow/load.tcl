@@ -20,10 +20,15 @@ proc read_physical_views {} {
 }
 
 # Both corners carry the SRAM's only view, which has no corners of its own.
+# FLOW_SRAM_LIBERTY names a copy to read in its place.
 proc read_timing_views {{corners {ss ff}}} {
     global platform
     define_corners {*}$corners
     set lib $platform/lib/NLDM
+    set sram_lib $lib/fakeram7_64x28.lib
+    if {[info exists ::env(FLOW_SRAM_LIBERTY)]} {
+        set sram_lib $::env(FLOW_SRAM_LIBERTY)
+    }
     foreach corner $corners {
         set tag [string toupper $corner]
         foreach flavour {LVT SLVT} {
@@ -36,7 +41,7 @@ proc read_timing_views {{corners {ss ff}}} {
                 read_liberty -corner $corner $lib/$file
             }
         }
-        read_liberty -corner $corner $lib/fakeram7_64x28.lib
+        read_liberty -corner $corner $sram_lib
     }
 
     # Keep repairs off the weakest cells, which crowd the pins, but leave the

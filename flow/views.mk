@@ -22,12 +22,32 @@ $(FINAL_DIR)/bwl_fir_%_views.sdc: constraints/bwl_fir_%.sdc
 	mkdir -p $(FINAL_DIR)
 	grep -v '^set_driving_cell' $< > $@
 
-# Liberty of each mode and corner, each from a session of its own
-$(FINAL_DIR)/bwl_fir_func_%.lib: flow/views.tcl $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(FINAL_DIR)/bwl_fir_func_views.sdc
-	$(call run_stage,flow/views.tcl,views_func_$*,VIEW_KIND=lib VIEW_MODE=func VIEW_CORNER=$* FLOW_SDC=$(FINAL_DIR)/bwl_fir_func_views.sdc)
+# SRAM view for the models alone. The model writer leaves derates out and the
+# chip applies its own 5% to the model, while the block derates the
+# typical-only SRAM by 10%. Scaling the SRAM's delays by 1.10/1.05 gives the
+# block's late clock to output on the arcs through it once the chip's 1.05 is
+# applied. The same tables make the early delay through the SRAM 10% later
+# than the block's 0.90, which would be unsafe for hold at the chip. No
+# earliest output arc runs through the SRAM, because a bus register sets the
+# earliest arrival at every hrdata bit, and the read-back's 2 ps limit on the
+# earliest clock to output would show a change. The SRAM's setup and hold
+# tables are not scaled, because a cell delay derate leaves them alone.
+VIEW_SRAM_LIB = $(FLOW_DIR)/views/fakeram7_64x28.lib
 
-$(FINAL_DIR)/bwl_fir_shift_%.lib: flow/views.tcl $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(FINAL_DIR)/bwl_fir_shift_views.sdc
-	$(call run_stage,flow/views.tcl,views_shift_$*,VIEW_KIND=lib VIEW_MODE=shift VIEW_CORNER=$* FLOW_SDC=$(FINAL_DIR)/bwl_fir_shift_views.sdc)
+$(VIEW_SRAM_LIB): flow/sram_liberty.py $(FUNC_SDC) $(SHIFT_SDC)
+	mkdir -p $(dir $@)
+	python3 flow/sram_liberty.py $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib --sdc $(FUNC_SDC) $(SHIFT_SDC) --out $@
+
+# Liberty of each mode and corner, each from a session of its own
+VIEW_MODEL = flow/views.tcl $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(VIEW_SRAM_LIB)
+
+$(FINAL_DIR)/bwl_fir_func_%.lib: $(VIEW_MODEL) $(FINAL_DIR)/bwl_fir_func_views.sdc
+	$(call run_stage,flow/views.tcl,views_func_$*,VIEW_KIND=lib VIEW_MODE=func VIEW_CORNER=$* \
+		FLOW_SDC=$(FINAL_DIR)/bwl_fir_func_views.sdc FLOW_SRAM_LIBERTY=$(VIEW_SRAM_LIB))
+
+$(FINAL_DIR)/bwl_fir_shift_%.lib: $(VIEW_MODEL) $(FINAL_DIR)/bwl_fir_shift_views.sdc
+	$(call run_stage,flow/views.tcl,views_shift_$*,VIEW_KIND=lib VIEW_MODE=shift VIEW_CORNER=$* \
+		FLOW_SDC=$(FINAL_DIR)/bwl_fir_shift_views.sdc FLOW_SRAM_LIBERTY=$(VIEW_SRAM_LIB))
 
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(FINAL_DIR)/bwl_fir_$(mode)_views.sdc)
 
@@ -44,7 +64,8 @@ READ_LOGS = $(addprefix $(READ_DIR)/,abstract.log abstract_box.log gds.log gds_b
 
 .PHONY: handoff-views
 
-handoff-views: $(HANDOFF_FILES) $(HANDOFF_DIR)/read_back.log $(HANDOFF_DIR)/insertion_delay.rst $(HANDOFF_DIR)/port_timing.rst
+handoff-views: $(HANDOFF_FILES) $(HANDOFF_DIR)/read_back.log $(HANDOFF_DIR)/insertion_delay.rst $(HANDOFF_DIR)/port_timing.rst \
+		$(READ_DIR)/port_timing_nominal.log
 	@echo "handoff: views in $(HANDOFF_DIR), read back as $(HANDOFF_DIR)/read_back.log lists"
 
 # Written with the final DEF
@@ -191,6 +212,19 @@ $(HANDOFF_DIR)/insertion_delay.rst: scripts/insertion_table.py $(HANDOFF_LIBS) $
 	python3 scripts/insertion_table.py --liberty $(HANDOFF_LIBS) \
 		--routed $(READ_DIR)/insertion_routed_ss.csv $(READ_DIR)/insertion_routed_ff.csv \
 		--csv $(HANDOFF_DIR)/insertion_delay.csv --rst $@
+
+# The comparison must fail on the models without the chip's derate
+$(READ_DIR)/port_timing_nominal.log: scripts/port_table.py $(READ_DIR)/liberty_func_ss.log $(READ_DIR)/liberty_func_ff.log \
+		$(READ_DIR)/block_ss.log $(READ_DIR)/block_ff.log
+	if python3 scripts/port_table.py --block $(READ_DIR)/ports_block_ss.csv $(READ_DIR)/ports_block_ff.csv \
+			--model $(READ_DIR)/ports_model_nominal_ss.csv $(READ_DIR)/ports_model_nominal_ff.csv \
+			--nominal $(READ_DIR)/ports_model_nominal_ss.csv $(READ_DIR)/ports_model_nominal_ff.csv \
+			--csv $(READ_DIR)/port_timing_nominal.csv --rst $(READ_DIR)/port_timing_nominal.rst > $@.run 2>&1; then \
+		echo "views: FAIL: the port comparison passed the models without derate (see $@.run)"; exit 1; \
+	fi
+	grep -q 'port_table: FAIL: .* differs by' $@.run
+	{ cat $@.run; echo "read_back: port timing of the models without derate: failed as it must, $$(grep -c 'port_table: FAIL' $@.run) faults"; } > $@
+	rm $@.run
 
 $(HANDOFF_DIR)/port_timing.rst: scripts/port_table.py $(READ_DIR)/liberty_func_ss.log $(READ_DIR)/liberty_func_ff.log \
 		$(READ_DIR)/block_ss.log $(READ_DIR)/block_ff.log

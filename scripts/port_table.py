@@ -20,6 +20,16 @@ GROUPS = [
     ("hresetn", r"hresetn$"),
 ]
 CHECKS = ["setup", "hold", "clock_to_output_max", "clock_to_output_min"]
+
+# Differences that the model writer leaves, by port and figure (every figure
+# where none is given), each with the reason that the notes give
+EXCEPTIONS = [
+    ("rst_n", None,
+     "the model drops the maximum delay and hold false path on rst_n and writes setup and hold arcs in their place"),
+    ("hrdata[8]", "clock_to_output_min",
+     "the model writer takes the read multiplexer's inputs that carry one signal as switching together, "
+     "which makes the earliest arrival earlier than the block's, on the safe side for hold"),
+]
 LABELS = {"setup": "setup", "hold": "hold", "clock_to_output_max": "clock to output, max",
           "clock_to_output_min": "clock to output, min"}
 
@@ -41,6 +51,13 @@ def read(paths):
     if not figures:
         sys.exit(f"port_table: no figures in {' '.join(paths)}")
     return figures
+
+
+def exception_of(row):
+    for port, check, reason in EXCEPTIONS:
+        if row["port"] == port and check in (None, row["check"]):
+            return (port, check, reason)
+    return None
 
 
 def worst(check, values):
@@ -84,6 +101,17 @@ def main():
             writer.writerow({field: text(row[field]) if field.endswith("_ps") and field != "bound_ps" else row[field]
                              for field in fields})
 
+    # Sort out the ports that differ by more than the limit or have one side only
+    faults = []
+    listed = {}
+    for row in rows:
+        differs = row["difference_ps"] is None or abs(row["difference_ps"]) > LIMIT_PS
+        row["listed"] = differs and exception_of(row) is not None
+        if row["listed"]:
+            listed.setdefault(exception_of(row), []).append(row)
+        elif differs:
+            faults.append(row)
+
     # Sum up each group, clock, check and corner
     table = []
     flagged = 0
@@ -111,6 +139,8 @@ def main():
                         flag.append(f"{one_sided} in the {sides} only")
                     if bounds:
                         flag.append(f"block bound by a max delay of {', '.join(bounds)} ps")
+                    if any(row["listed"] for row in members):
+                        flag.append("listed")
                     flagged += bool(over or one_sided)
                     table.append([
                         group, clock, LABELS[check], corner.upper(), str(len(members)),
@@ -131,6 +161,27 @@ def main():
         print("port_table: " + "  ".join(line))
     print(f"port_table: {flagged} of {len(table)} rows differ by over {LIMIT_PS:.0f} ps or have one side only; "
           f"wrote {arguments.csv} and {arguments.rst}")
+
+    # Fail on a difference that no exception explains, and on an exception
+    # that explains nothing any more
+    for exception in EXCEPTIONS:
+        port, check, reason = exception
+        members = listed.get(exception, [])
+        print(f"port_table: listed {port} {check or 'every figure'}: {len(members)} figures, because {reason}")
+        if not members:
+            faults.append({"port": port, "check": check or "every figure", "corner": "any", "difference_ps": None,
+                           "stale": True})
+    for row in faults:
+        if row.get("stale"):
+            print(f"port_table: FAIL: the exception for {row['port']} {row['check']} matches no difference")
+        elif row["difference_ps"] is None:
+            print(f"port_table: FAIL: {row['port']} {row['check']} at {row['corner'].upper()} is in one view only")
+        else:
+            print(f"port_table: FAIL: {row['port']} {row['check']} at {row['corner'].upper()} differs by "
+                  f"{row['difference_ps']:+.2f} ps")
+    if faults:
+        sys.exit(1)
+    print(f"port_table: PASS: every port within {LIMIT_PS:.0f} ps of the block but the listed exceptions")
 
 
 if __name__ == "__main__":
