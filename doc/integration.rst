@@ -48,9 +48,10 @@ each) and the log of the read-back (``read_back.log``).
    * - ``bwl_fir.spef``
      - parasitics of the routed layout, one extraction for both corners,
        because the kit has one set of RC rules
-   * - ``bwl_fir_func.sdc``, ``bwl_fir_shift.sdc``
-     - the block's constraints in functional and shift mode, which give the
-       budgets it was closed to
+   * - ``bwl_fir_func_ss.sdc``, ``bwl_fir_func_ff.sdc``,
+       ``bwl_fir_shift_ss.sdc``, ``bwl_fir_shift_ff.sdc``
+     - the block's constraints in functional and shift mode for each corner,
+       which give the budgets it was closed to and read without any other file
    * - ``bwl_fir_func_ss.lib``, ``bwl_fir_func_ff.lib``
      - timing models in functional mode at SS (0.63 V, 100 C) and FF
        (0.77 V, 0 C)
@@ -61,8 +62,55 @@ Each model was written from the routed database and its SPEF, one corner per
 session, from its mode's SDC without the ``set_driving_cell`` lines. Its arcs
 are tables of the slew at the input and the load at the output, so you time the
 instance with your drivers and loads. The read-back found the 200 signal pins
-of the abstract in all four models, and the routed netlist with its SPEF gave
-these worst slacks under the functional SDC (run ``outline_53``).
+of the abstract in all four models.
+
+The block's own constraints count the port budgets from the register nearest
+the mean clock arrival, which a helper of the sign-off command finds on the
+routed clock tree when the SDC is read. The hand-off SDCs need no such helper.
+Each is written from the block's SDC with that register's clock pin filled in
+as the ``-reference_pin`` of the budgets, as the block's SDC resolves it with
+that corner alone loaded. Read the SDC of the mode and corner that you time,
+one corner per session. The pins are named as in ``bwl_fir.v``, so put the
+instance path in front of them where you time the block inside the chip. The
+reference pins are the same in both modes.
+
+.. list-table:: Reference pins of the port budgets (run ``handoff_11a``)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Reference pin
+     - Mean arrival (ps)
+   * - ``clk``
+     - SS
+     - ``u_preadd.pre_sum[392]$_DFF_P_/CLK``
+     - 173.11
+   * - ``clk``
+     - FF
+     - ``g_phase[2].g_tap[9].u_multiplier.pp_sum_q[16]$_DFF_P_/CLK``
+     - 101.21
+   * - ``hclk``
+     - SS
+     - ``u_ahb.u_clk_reset_sync.sync_reset_first$_DFF_P_/CLK``
+     - 114.86
+   * - ``hclk``
+     - FF
+     - ``g_bank[1].u_bank.coef_shadow[11]$_DFF_P_/CLK``
+     - 66.73
+
+Many registers lie within a fraction of a picosecond of the mean, so the
+choice is sensitive to the extraction. The sign-off command, which extracts
+the layout afresh, chose other registers for ``clk`` at both corners and for
+``hclk`` at FF (run ``so_slack``). On the hand-off SPEF their arrivals lie
+within 0.45 ps of those of the pins above.
+
+The read-back timed the routed netlist with its SPEF twice at each corner,
+once under the block's own SDC and once under the hand-off SDC in a session
+that refused every ``source``. Both gave the same worst slacks to 0.01 ps,
+overall and on the paths from the inputs and to the outputs, and the read-back
+fails on a difference over 0.5 ps. The same session stops at line 27 of the
+block's own ``bwl_fir_func.sdc``, which sources the helper. The functional
+figures are these (run ``handoff_11a``).
 
 .. list-table::
    :header-rows: 1
@@ -70,20 +118,25 @@ these worst slacks under the functional SDC (run ``outline_53``).
    * - Corner
      - Setup slack (ps)
      - Hold slack (ps)
+     - Setup slack at the ports (ps)
+     - Hold slack at the ports (ps)
    * - SS
-     - +215.4
-     - +28.8
+     - +215.35
+     - +28.75
+     - +232.98
+     - +33.18
    * - FF
-     - +338.7
-     - +9.3
-
-Both SDCs take the sign-off command's helper (``source /opt/signoff/sdc.tcl``)
-for ``at_mean_arrival``, so read them where that command is installed.
+     - +338.72
+     - +9.29
+     - +338.72
+     - +9.29
 
 A model leaves the paths inside the block out of your timing. For flat timing,
 read ``bwl_fir.v`` and ``bwl_fir.spef`` under the instance path. The SRAM has a
 typical timing view only, so the figures at its pins are estimates. The block
 derates the SRAM by 10% instead of 5%, and this affects ``hclk`` paths only.
+The models carry that derate on the arcs through the SRAMs, as described under
+`Port timing`_.
 
 Outline and notch
 -----------------
@@ -124,13 +177,16 @@ legalized against the bounding box and moved a test cell out of the notch, while
 OpenROAD's ``detailed_placement`` left it in place. Place the trigger block and
 fix it before you legalize, or legalize with OpenROAD's ``detailed_placement``.
 
-In the GDS no drawn layer reaches into the notch, and each of the 202 pins
-(signal and supply) has its label. The die outline layer 235/0, however, holds
-the bounding box as one shape that covers the notch, because the layout
-database's die area is a rectangle. Take the outline from the LEF rather than
-from that layer. The GDS extends to 109.944 um by 73.239 um (run
-``outline_53``), because shapes at the row edges overhang the outline by up to
-0.046 um at the south edge and 0.023 um at the north edge.
+In the GDS the boundary layer 235/0 holds the L as one polygon, with the same
+six corners as the ``OVERLAP`` polygon of the LEF. No drawn layer reaches into
+the notch, and each of the 202 pins (signal and supply) has its label. The
+layout database's die area is a rectangle, so the GDS merge replaces that box
+with the L of the outline. The read-back holds the boundary to the L and fails
+on the bounding box, and the sign-off command's ``drc`` and ``lvs`` checks
+passed on the GDS with the L (run ``so_gds``). The GDS extends to
+109.944 um by 73.239 um (run ``handoff_11a``), because shapes at the row edges
+overhang the outline by up to 0.046 um at the south edge and 0.023 um at the
+north edge.
 
 Pins
 ----
@@ -296,9 +352,12 @@ Port timing
 The models carry no on-chip variation in their clock-to-output arcs or clock
 tree paths. Apply 5% on-chip variation to each instance
 (``set_timing_derate -early 0.95`` and ``-late 1.05`` on cell delays), as to
-any other cell. The model then
-agrees with the block's routed timing within 1 ps, except on the paths listed
-after the table.
+any other cell. The block derates its typical-only SRAMs by 10%, so the models
+were written with the SRAMs' delays scaled by 1.10/1.05, and the arcs through
+an SRAM give the block's late figure once your 1.05 is applied. No earliest
+output arc runs through an SRAM, because a bus register sets the earliest
+``hrdata`` arrival, so that scaling does not make any hold figure optimistic.
+Add nothing by hand for the SRAMs.
 
 The table compares the functional models, with that 5% applied, with the routed
 block under its own derates, both at the pins. Setup is the time before the
@@ -306,11 +365,13 @@ clock edge at the block's clock pin by which an input must be stable, and hold
 the time after that edge for which it must stay. A negative value lies on the
 other side of the edge. Clock to output runs from the clock edge at the clock
 pin to the output pin, with the 10 fF load of the block's SDC. Each figure is
-the worst of its group.
+the worst of its group. The last column gives the largest difference, model
+less block, of any port of the group at either corner. The read-back fails on
+any difference over 2 ps but the listed paths below.
 
-.. list-table:: Port timing in ps, model beside routed block (run ``outline_53``)
+.. list-table:: Port timing in ps, model beside routed block (run ``handoff_11a``)
    :header-rows: 1
-   :widths: 22 8 22 12 12 12 12
+   :widths: 20 8 18 10 10 10 10 14
 
    * - Ports
      - Clock
@@ -319,6 +380,7 @@ the worst of its group.
      - SS, block
      - FF, model
      - FF, block
+     - Largest difference
    * - ``adc_*`` (42)
      - ``clk``
      - setup
@@ -326,6 +388,7 @@ the worst of its group.
      - 41.6
      - 16.9
      - 16.9
+     - 0.0
    * - ``adc_*``
      - ``clk``
      - hold
@@ -333,6 +396,7 @@ the worst of its group.
      - 96.3
      - 65.8
      - 65.8
+     - 0.0
    * - ``out_*`` (50)
      - ``clk``
      - clock to output, max
@@ -340,6 +404,7 @@ the worst of its group.
      - 355.7
      - 192.3
      - 192.2
+     - +0.2
    * - ``out_*``
      - ``clk``
      - clock to output, min
@@ -347,6 +412,7 @@ the worst of its group.
      - 251.3
      - 142.1
      - 142.2
+     - -0.2
    * - bus inputs (47)
      - ``hclk``
      - setup
@@ -354,6 +420,7 @@ the worst of its group.
      - 296.9
      - 177.4
      - 177.4
+     - +0.5
    * - bus inputs
      - ``hclk``
      - hold
@@ -361,6 +428,7 @@ the worst of its group.
      - 58.7
      - 40.1
      - 40.1
+     - 0.0
    * - ``hresetn``
      - ``hclk``
      - setup
@@ -368,6 +436,7 @@ the worst of its group.
      - 384.9
      - 216.7
      - 216.7
+     - 0.0
    * - ``hresetn``
      - ``hclk``
      - hold
@@ -375,13 +444,15 @@ the worst of its group.
      - -28.4
      - 14.3
      - 14.3
+     - 0.0
    * - bus outputs (31)
      - ``hclk``
      - clock to output, max
-     - 704.8
+     - 715.7
      - 714.8
-     - 490.7
+     - 501.6
      - 501.1
+     - +0.9
    * - bus outputs
      - ``hclk``
      - clock to output, min
@@ -389,6 +460,7 @@ the worst of its group.
      - 216.8
      - 120.5
      - 120.5
+     - -0.3 (``hrdata[8]`` aside)
    * - ``scan_in[6:0]``
      - ``clk``
      - setup
@@ -396,6 +468,7 @@ the worst of its group.
      - -7.8
      - -14.3
      - -14.3
+     - 0.0
    * - ``scan_in[6:0]``
      - ``clk``
      - hold
@@ -403,6 +476,7 @@ the worst of its group.
      - 98.2
      - 63.5
      - 63.5
+     - 0.0
    * - ``scan_in[7]``
      - ``hclk``
      - setup
@@ -410,6 +484,7 @@ the worst of its group.
      - -1.8
      - -5.6
      - -5.6
+     - 0.0
    * - ``scan_in[7]``
      - ``hclk``
      - hold
@@ -417,6 +492,7 @@ the worst of its group.
      - 50.8
      - 34.9
      - 34.9
+     - 0.0
    * - ``scan_out[6:0]``
      - ``clk``
      - clock to output, max
@@ -424,6 +500,7 @@ the worst of its group.
      - 429.8
      - 225.0
      - 224.8
+     - +0.3
    * - ``scan_out[6:0]``
      - ``clk``
      - clock to output, min
@@ -431,6 +508,7 @@ the worst of its group.
      - 275.3
      - 152.2
      - 152.2
+     - -0.2
    * - ``scan_out[7]``
      - ``hclk``
      - clock to output, max
@@ -438,6 +516,7 @@ the worst of its group.
      - 354.7
      - 183.7
      - 183.5
+     - +0.2
    * - ``scan_out[7]``
      - ``hclk``
      - clock to output, min
@@ -445,13 +524,15 @@ the worst of its group.
      - 289.2
      - 157.4
      - 157.4
+     - -0.1
 
 The bus inputs are ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
 ``hwdata`` and ``hready``. The bus outputs are ``hreadyout``, ``hresp`` and
 ``hrdata`` but for ``hrdata[31]``, ``hrdata[29]`` and ``hrdata[28]``, which are
 always 0 and have no arcs.
 
-The model differs from the routed block by more than 2 ps on these paths.
+The model differs from the routed block by more than 2 ps on these paths, which
+the read-back lists by name.
 
 .. list-table::
    :header-rows: 1
@@ -460,14 +541,6 @@ The model differs from the routed block by more than 2 ps on these paths.
    * - Path
      - Model less block
      - Cause and what you do
-   * - ``hrdata[27:0]`` from the SRAMs, clock to output, max
-     - -10.0 ps at SS (``hrdata[10]``), -10.3 ps to -10.7 ps at FF (every
-       bit)
-     - The block derates the typical-only SRAM view by 10%, while you can
-       apply only your 5% to the model, so the model is about 10 ps
-       optimistic. At SS the worst path of the other bits starts at the
-       address register, so only ``hrdata[10]`` shows it. Add 11 ps to the
-       latest ``hrdata`` arrival at both corners, or time the bus flat.
    * - ``hrdata[8]``, clock to output, min
      - -6.4 ps at SS, -2.8 ps at FF
      - The model writer treats the inputs of this bit's read multiplexer that

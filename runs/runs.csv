@@ -18,3 +18,6 @@ so_55,22097 cells at 20 taps,signoff (whole run; slew failed),,0,,0,0,,,layout_o
 outline_53,22097 cells at 20 taps,final (hold ECO),0.215,0,0.0114,0,0,3993,24675,layout_outline53.rst
 so_outline53,22097 cells at 20 taps,signoff (whole run),0.221,0,0.0088,0,0,3518,24670,layout_outline53.rst
 so_release,22097 cells at 20 taps,signoff (make signoff --release),0.221,0,0.0088,0,0,3518,24670,signoff_release.rst
+handoff_11a,22097 cells at 20 taps,hand-off views of outline_53 (make handoff-views),0.215,0,0.0093,,,,24675,handoff_11a.rst
+so_gds,22097 cells at 20 taps,signoff (drc and lvs only),,,,,0,,,handoff_11a.rst
+so_slack,22097 cells at 20 taps,signoff (slack only),0.221,0,0.0088,,,,,handoff_11a.rst
