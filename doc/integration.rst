@@ -65,8 +65,9 @@ instance with your drivers and loads. The read-back found the 200 signal pins
 of the abstract in all four models.
 
 The block's own constraints count the port budgets from the register nearest
-the mean clock arrival, which a helper of the sign-off command finds on the
-routed clock tree when the SDC is read. The hand-off SDCs need no such helper.
+the mean clock arrival, which procedures of the sign-off command
+(``/opt/signoff/sdc.tcl``) find on the routed clock tree when the SDC is read.
+The hand-off SDCs need no such file.
 Each is written from the block's SDC with that register's clock pin filled in
 as the ``-reference_pin`` of the budgets, as the block's SDC resolves it with
 that corner alone loaded. Read the SDC of the mode and corner that you time,
@@ -109,7 +110,7 @@ once under the block's own SDC and once under the hand-off SDC in a session
 that refused every ``source``. Both gave the same worst slacks to 0.01 ps,
 overall and on the paths from the inputs and to the outputs, and the read-back
 fails on a difference over 0.5 ps. The same session stops at line 27 of the
-block's own ``bwl_fir_func.sdc``, which sources the helper. The functional
+block's own ``bwl_fir_func.sdc``, which sources that file. The functional
 figures are these (run ``handoff_11a``).
 
 .. list-table::

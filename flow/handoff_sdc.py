@@ -34,7 +34,7 @@ def main():
     output = [lines[0] + f" at {corner}", HEADER.format(source=arguments.sdc, corner=corner).rstrip()]
     used = set()
     for line in lines[1:]:
-        # Drop the helper, and note the means that it measured instead
+        # Drop the sign-off procedures, and note the means that they measured instead
         if re.match(r"^\s*source\s+\S*/signoff/sdc\.tcl\s*$", line):
             means = ", ".join(f"{clock} {float(row['mean_ps']):.2f} ps" for clock, row in sorted(references.items()))
             output.append(f"# Mean arrival at the registers at {corner}: {means}")
@@ -50,11 +50,11 @@ def main():
 
         output.append(re.sub(r"\[at_mean_arrival\s+(\w+)\]", reference, line))
 
-    # Stop on anything that still needs the helper
+    # Stop on anything that still needs the sign-off procedures
     left = [line for line in output
             if re.search(r"\bsource\b|at_mean_arrival|mean_clock_arrival|/opt/signoff", line.split("#")[0])]
     if left:
-        sys.exit(f"handoff_sdc: {arguments.sdc} still needs the helper after rewriting: {left[0].strip()}")
+        sys.exit(f"handoff_sdc: {arguments.sdc} still needs the sign-off procedures after rewriting: {left[0].strip()}")
     if not used:
         sys.exit(f"handoff_sdc: {arguments.sdc} calls at_mean_arrival nowhere")
 

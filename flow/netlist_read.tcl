@@ -45,7 +45,7 @@ if {[llength [concat {*}[dict values $missing]]] > 0} {
 }
 
 # Refuse every source from here on where the constraints must stand alone,
-# as in a timer that has no sign-off helper
+# as in a timer without the sign-off command's procedures
 set standalone [info exists ::env(READ_STANDALONE)]
 if {$standalone} {
     proc source {args} {

@@ -60,7 +60,7 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_BUILT) $(HANDOFF_SDC))
 HANDOFF_LIBS = $(addprefix $(HANDOFF_DIR)/,$(notdir $(VIEW_LIBS)))
 READ_LOGS = $(addprefix $(READ_DIR)/,abstract.log abstract_box.log gds.log gds_box.log \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),netlist_$(mode)_$(corner).log \
-	sdc_$(mode)_$(corner).log liberty_$(mode)_$(corner).log)) sdc_helper.log)
+	sdc_$(mode)_$(corner).log liberty_$(mode)_$(corner).log)) sdc_block.log)
 
 .PHONY: handoff-views
 
@@ -92,7 +92,7 @@ $(SDC_REFERENCE_DIR)/bwl_fir_shift_%.csv: $(SDC_REFERENCE) $(SHIFT_SDC)
 
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(SDC_REFERENCE_DIR)/bwl_fir_$(mode)_$(corner).csv))
 
-# Constraints of each mode and corner that need no sign-off helper
+# Constraints of each mode and corner that need no file of the sign-off command
 $(HANDOFF_DIR)/bwl_fir_func_%.sdc: flow/handoff_sdc.py $(FUNC_SDC) $(SDC_REFERENCE_DIR)/bwl_fir_func_%.csv
 	python3 flow/handoff_sdc.py $(FUNC_SDC) --references $(SDC_REFERENCE_DIR)/bwl_fir_func_$*.csv --corner $* --out $@
 
@@ -172,15 +172,16 @@ $(READ_DIR)/sdc_shift_%.log: $(READ_NETLIST_FILES) $(HANDOFF_DIR)/bwl_fir_shift_
 	$(call read_back,flow/netlist_read.tcl,$(READ_NETLIST) FLOW_SDC=$(HANDOFF_DIR)/bwl_fir_shift_$*.sdc VIEW_CORNER=$* \
 		READ_STANDALONE=1 READ_AGAINST=$(READ_DIR)/slack_shift_$*.txt)
 
-# The same session must stop on the block's own constraints, which source the helper
-$(READ_DIR)/sdc_helper.log: $(READ_NETLIST_FILES) $(FUNC_SDC) $(READ_DIR)/netlist_func_ss.log
+# The same session must stop on the block's own constraints, which source
+# the sign-off command's procedures
+$(READ_DIR)/sdc_block.log: $(READ_NETLIST_FILES) $(FUNC_SDC) $(READ_DIR)/netlist_func_ss.log
 	mkdir -p $(READ_DIR)
 	if FLOW_OUT=$(READ_DIR) $(READ_NETLIST) FLOW_SDC=$(FUNC_SDC) VIEW_CORNER=ss READ_STANDALONE=1 \
 			READ_AGAINST=$(READ_DIR)/slack_func_ss.txt $(PNR) flow/netlist_read.tcl > $@.run 2>&1; then \
-		echo "views: FAIL: the stand-alone read-back passed $(FUNC_SDC), which sources the helper (see $@.run)"; exit 1; \
+		echo "views: FAIL: the stand-alone read-back passed $(FUNC_SDC), which sources the sign-off procedures (see $@.run)"; exit 1; \
 	fi
 	grep -q 'FLOW-FAIL: .* refused, because the constraints must stand alone' $@.run
-	{ cat $@.run; echo "read_back: constraints $(notdir $(FUNC_SDC)) without the helper: failed as they must, stopping at line $$(sed -n 's/.*sdc, \([0-9]*\) source.*/\1/p' $@.run | head -1)"; } > $@
+	{ cat $@.run; echo "read_back: constraints $(notdir $(FUNC_SDC)) without the sign-off procedures: failed as they must, stopping at line $$(sed -n 's/.*sdc, \([0-9]*\) source.*/\1/p' $@.run | head -1)"; } > $@
 	rm $@.run
 
 # Each model in a wrapper, with the abstract; the functional ones also give

@@ -1,5 +1,5 @@
-Hand-off views without the helper, with the L boundary and the SRAM derate
-==========================================================================
+Stand-alone hand-off constraints, the L boundary and the SRAM derate
+====================================================================
 
 Run ``handoff_11a`` is ``make handoff-views`` on the routed layout of run
 ``outline_53``, whose database was not rebuilt. It wrote the GDS again, the
@@ -12,7 +12,7 @@ Constraints
 -----------
 
 The hand-off set held the block's own SDCs, which source the sign-off
-command's helper for ``at_mean_arrival``, so a timer without that command
+command's procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, so a timer without that command
 stopped at line 27 of ``bwl_fir_func.sdc``. ``make handoff`` now writes one
 SDC per mode and corner, with the reference pin that the block's SDC resolves
 to on the hand-off netlist and SPEF with that corner alone loaded. The
@@ -20,7 +20,7 @@ read-back times each one in a session that refuses every ``source``::
 
     read_back: netlist bwl_fir.v with bwl_fir_func_ss.sdc at SS: every slack within 0.5 ps of the block's constraints (setup 215.35 against 215.35, setup from inputs 317.97 against 317.97, setup to outputs 232.98 against 232.98, hold 28.75 against 28.75, hold from inputs 33.18 against 33.18, hold to outputs 75.55 against 75.55)
     read_back: netlist bwl_fir.v with bwl_fir_func_ff.sdc at FF: every slack within 0.5 ps of the block's constraints (setup 338.72 against 338.72, setup from inputs 416.17 against 416.17, setup to outputs 338.72 against 338.72, hold 9.29 against 9.29, hold from inputs 9.29 against 9.29, hold to outputs 34.59 against 34.59)
-    read_back: constraints bwl_fir_func.sdc without the helper: failed as they must, stopping at line 27
+    read_back: constraints bwl_fir_func.sdc without the sign-off procedures: failed as they must, stopping at line 27
 
 The shift SDCs agree in the same way. In ``so_slack`` the sign-off command,
 with its own extraction, chose other reference registers for ``clk`` at both
@@ -70,7 +70,7 @@ Before and after
    * - Figure
      - ``outline_53`` (before)
      - ``handoff_11a`` (after)
-   * - hand-off SDC read without the helper
+   * - hand-off SDC read without the sign-off procedures
      - stops at line 27
      - reads, slacks equal to 0.01 ps
    * - boundary layer 235/0
