@@ -80,9 +80,14 @@ read_constraints 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup at SS, then hold at both corners with a margin for the
-# chip's flat timing
-repair_timing -setup -setup_margin 10
+# Order the scan chains by the clock arrivals that the tree gives
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
+# Repair setup at SS to the specification's margin of 47 ps and some room
+# for routing, then hold at both corners with a margin for the chip's flat
+# timing
+repair_timing -setup -setup_margin 60
 repair_timing -hold -hold_margin 10
 
 # Repair the slew of the hold buffers' wires

@@ -17,7 +17,11 @@ FLOW_SDC ?= $(FUNC_SDC)
 # floorplan derives the notch from both
 FLOW_DIE_WIDTH ?= 109.944
 
-export PLATFORM_DIR FLOW_THREADS FLOW_DIE_WIDTH
+# Setup slack at SS that power recovery keeps, in ps: the specification's
+# margin of 47 ps and 3 ps for the hold ECO's buffers
+FLOW_POWER_MARGIN ?= 50
+
+export PLATFORM_DIR FLOW_THREADS FLOW_DIE_WIDTH FLOW_POWER_MARGIN
 export FLOW_OUT = $(FLOW_DIR)
 export FLOW_NETLIST = $(SYNTH_NETLIST)
 
@@ -32,7 +36,7 @@ define run_stage
 	FLOW_SDC=$(FLOW_SDC) $(3) $(PNR) $(1) 2>&1 | tee $(FLOW_LOGS)/$(2).log
 endef
 
-.PHONY: floorplan pdn scan place cts route eco final placed-picture final-picture
+.PHONY: floorplan pdn scan place cts route power eco final placed-picture final-picture
 .PHONY: ci-flow flow-checks flow-early script-checks equiv-flow
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -41,6 +45,7 @@ scan: $(FLOW_DIR)/3_scan.odb
 place: $(FLOW_DIR)/5_place.def $(FLOW_DIR)/reports/5_place.summary
 cts: $(FLOW_DIR)/6_cts.odb $(FLOW_DIR)/reports/6_cts.summary
 route: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/reports/7_route.summary
+power: $(FLOW_DIR)/7_power.odb
 eco: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/reports/7_eco.summary
 final: $(FINAL_DIR)/bwl_fir.gds $(FLOW_DIR)/reports/8_final.summary
 
@@ -72,8 +77,13 @@ $(FLOW_DIR)/6_shift.odb: flow/shift_hold.tcl $(FLOW_INPUTS) $(SHIFT_SDC) $(FLOW_
 $(FLOW_DIR)/7_route.odb: flow/route.tcl $(FLOW_INPUTS) $(FLOW_DIR)/6_shift.odb
 	$(call run_stage,flow/route.tcl,7_route)
 
+# Power recovery on the extracted wires at SS, by RVT swaps that need no
+# new routing
+$(FLOW_DIR)/7_power.odb: flow/power_swap.tcl $(FLOW_INPUTS) $(FLOW_DIR)/7_route.odb
+	$(call run_stage,flow/power_swap.tcl,7_power)
+
 # Hold repair on the extracted wires at FF alone, and its routing
-$(FLOW_DIR)/7_eco.odb: flow/hold_eco.tcl $(FLOW_INPUTS) $(FLOW_DIR)/7_route.odb
+$(FLOW_DIR)/7_eco.odb: flow/hold_eco.tcl $(FLOW_INPUTS) $(FLOW_DIR)/7_power.odb
 	$(call run_stage,flow/hold_eco.tcl,7_eco)
 
 # Final database, netlist and parasitics, then the GDS
@@ -124,14 +134,17 @@ script-checks: $(FLOW_DIR)/3_scan.json $(FLOW_DIR)/5_place.json
 	python3 scripts/layout_cases.py --start $(FLOW_DIR)/3_scan.json \
 		--placed $(FLOW_DIR)/5_place.json --out $(BUILD)/layout_cases
 
+# Spare cell groups are framed in the pictures
+SPARE_MARKS = -fill none -stroke '\#ff40ff' -strokewidth 3 -draw "$$(cat $(1))"
+
 # Picture of the placed design for the run records
 placed-picture: $(FLOW_DIR)/5_place.def
 	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/placed_full.png PICTURE_WIDTH=1200 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
-	convert $(FLOW_DIR)/placed_full.png -resize 640x -colors 32 PNG8:runs/placed.png
+	convert $(FLOW_DIR)/placed_full.png $(call SPARE_MARKS,$(FLOW_DIR)/placed_full.png.marks) -resize 640x -colors 32 PNG8:runs/placed.png
 
 # Picture of the routed design for the README
 final-picture: $(FINAL_DIR)/bwl_fir.def
 	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/final_full.png PICTURE_WIDTH=1200 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/final_picture.log 2>&1
-	convert $(FLOW_DIR)/final_full.png -resize 640x -colors 32 PNG8:runs/final.png
+	convert $(FLOW_DIR)/final_full.png $(call SPARE_MARKS,$(FLOW_DIR)/final_full.png.marks) -resize 640x -colors 32 PNG8:runs/final.png

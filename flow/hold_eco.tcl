@@ -6,18 +6,23 @@ source [file join [file dirname [info script]] load.tcl]
 # at each corner, and with the slow corner loaded as well the flow chose one
 # that the fast corner clocks 2.5 ps late, so the bus ports' hold into the
 # SRAMs read 5 ps better in the route stage than at sign-off.
-load_stage 7_route 1 {ff}
+load_stage 7_power 1 {ff}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set hold_margin 5.0
 set delay_cell BUFx2_ASAP7_75t_L
 
+# Rounds, and the hold slack that the stage must end with; a test of the
+# stage sets them to see it fail on the figure after its last round
+set rounds [expr {[info exists ::env(FLOW_HOLD_ROUNDS)] ? $::env(FLOW_HOLD_ROUNDS) : 3}]
+set hold_floor [expr {[info exists ::env(FLOW_HOLD_FLOOR)] ? $::env(FLOW_HOLD_FLOOR) : 0.0}]
+
 # Put one buffer right before each endpoint within the margin. The buffer
 # drives that pin alone, so unlike the repair's buffers on a shared net it
 # keeps its slew at SS, which this session cannot see.
 set inserted 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $rounds} {incr round} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out/reports/7_eco.spef
     read_spef $out/reports/7_eco.spef
@@ -56,8 +61,17 @@ for {set round 1} {$round <= 3} {incr round} {
         fail "detailed routing in the hold ECO left $markers violations (see $out/reports/7_eco.drc.rpt)"
     }
 }
-if {$worst < 0} {
-    fail [format "hold still misses by %.1f ps at FF after the ECO" [expr {-$worst}]]
+
+# Time the layout once more after the last round's buffers and routing, so
+# the stage passes or fails on the layout that it saves
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/reports/7_eco.spef
+read_spef $out/reports/7_eco.spef
+set worst [worst_slack -min]
+puts [format "flow: after the hold ECO, worst hold %.1f ps at FF" $worst]
+report_checks -path_delay min -group_path_count 5 > $out/reports/7_eco.final.rpt
+if {$worst < $hold_floor} {
+    fail [format "worst hold %.1f ps at FF after the ECO, under %.1f ps" $worst $hold_floor]
 }
 puts "flow: the hold ECO inserted $inserted buffers"
 check_supplies

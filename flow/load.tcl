@@ -13,7 +13,7 @@ proc fail {message} {
 proc read_physical_views {} {
     global platform
     read_lef $platform/lef/asap7_tech_1x_201209.lef
-    foreach flavour {L SL} {
+    foreach flavour {L SL R} {
         read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
     }
     read_lef $platform/lef/fakeram7_64x28.lef
@@ -31,7 +31,7 @@ proc read_timing_views {{corners {ss ff}}} {
     }
     foreach corner $corners {
         set tag [string toupper $corner]
-        foreach flavour {LVT SLVT} {
+        foreach flavour {LVT SLVT RVT} {
             foreach file [list \
                     asap7sc7p5t_AO_${flavour}_${tag}_nldm_211120.lib.gz \
                     asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz \
@@ -48,6 +48,11 @@ proc read_timing_views {{corners {ss ff}}} {
     # hold buffers free; keep scan and gate cells out of repairs entirely
     set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* ICG* DFF* DHL* DLL*}
     unset_dont_use {HB*}
+
+    # The kit's RVT library at FF is of a later release, whose exclusive-OR
+    # and half-adder cells have other timing arcs than at SS. A timer links
+    # the SS cell and drops the arcs that FF lacks, so these cells stay LVT.
+    set_dont_use {XNOR2*_ASAP7_75t_R XOR2*_ASAP7_75t_R HAxp5_ASAP7_75t_R}
 }
 
 # Wire values from the platform, plus the upper layers that it leaves without resistance
@@ -111,7 +116,7 @@ proc connect_supplies {} {
 
 # Fill the rows with filler and decap cells
 proc fill_rows {} {
-    filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL}
+    filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL FILLER*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL DECAPx*_ASAP7_75t_R}
     connect_supplies
     check_placement -verbose
 }
@@ -124,6 +129,15 @@ proc check_constraints {} {
     set report $out/reports/check_setup.rpt
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
     set text [string trim [read [set channel [open $report]]][close $channel]]
+
+    # Spare flip-flops have their clock tied low until a change uses them
+    set spares [lsearch -all -inline -regexp [split $text \n] {^\s+spare_\S+_flop/CLK$}]
+    if {[llength $spares] > 0} {
+        set header "Warning: There are [llength $spares] unclocked register/latch pins."
+        set lines [lsearch -all -inline -not -regexp [split $text \n] {^\s+spare_\S+_flop/CLK$}]
+        set text [string trim [join [lsearch -all -inline -not -exact $lines $header] \n]]
+        puts "flow: [llength $spares] spare flip-flops have no clock"
+    }
     check_setup -verbose -no_input_delay -no_output_delay > $out/reports/check_ports.rpt
     if {$text ne ""} {
         puts $text

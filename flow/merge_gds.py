@@ -57,6 +57,7 @@ def main():
         "asap7_tech_1x_201209.lef",
         "asap7sc7p5t_28_L_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef",
+        "asap7sc7p5t_28_R_1x_220121a.lef",
         "fakeram7_64x28.lef")]
     config.lef_files = lefs
     config.read_lef_with_def = False
@@ -66,7 +67,7 @@ def main():
     # Draw each standard cell from its library's GDS. The SRAM has no GDS and
     # stays the LEF's abstract, as a black box.
     libraries = []
-    for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds"):
+    for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds", "asap7sc7p5t_28_R_220121a.gds"):
         library = db.Layout()
         library.read(os.path.join(platform, "gds", name))
         libraries.append(library)

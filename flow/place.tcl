@@ -158,11 +158,18 @@ for {set bank 0} {$bank < $bank_count} {incr bank} {
     guide "shadow_$bank" [list $box] [dict get $groups "shadow_$bank"]
 }
 
-# Place globally for timing, from the seeded registers
+# Place globally for timing, from the seeded registers. The scan enable is
+# kept out of the placer's buffering, because stitching builds its tree.
+set enable_net [get_nets -of_objects [get_ports scan_en]]
+set_dont_touch $enable_net
 global_placement -incremental -timing_driven -density uniform -random_seed 1
+unset_dont_touch $enable_net
 
 # Stitch the chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Place the spare cells among the placed logic
+source [file join [file dirname [info script]] spares.tcl]
 save_stage 4_global
 
 # Repair slew, load and fanout, then legalize

@@ -16,7 +16,7 @@ global_route -congestion_iterations 100 -congestion_report_file $out/reports/7_r
 
 # Repair timing on the routes, then route the changes again
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 55
 repair_timing -hold -hold_margin 10
 repair_design
 detailed_placement

@@ -205,7 +205,7 @@ foreach iterm [$enable_net getITerms] {
         continue
     }
     if {[[$iterm getMTerm] getName] ne "SE"} {
-        fail "scan_en reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName], not a scan or gate enable"
+        fail "scan_en reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName] ([[[$iterm getInst] getMaster] getName]), not a scan or gate enable"
     }
     lappend loads $iterm
 }

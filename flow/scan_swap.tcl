@@ -13,7 +13,8 @@ set tie_net [odb::dbNet_create $block scan_tie_low]
 
 # Swap each plain flip-flop for its mux-D twin, which has the same QN. The
 # synchronizer stages (registers named sync_*) stay plain, so no chain runs
-# through a crossing.
+# through a crossing. The twin is taken in RVT, whose clock pin costs less
+# power and whose slower clock-to-output leaves shift paths more hold slack.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
@@ -21,7 +22,7 @@ foreach inst [$block getInsts] {
     if {[string match DFFHQx* $master] || [string match DFFLQx* $master]} {
         fail "flip-flop [$inst getName] is a $master, which has no scan twin"
     }
-    if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(L|SL)$} $master -> edge drive flavour]} {
+    if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(?:L|SL)$} $master -> edge drive]} {
         continue
     }
     set name [$inst getName]
@@ -31,7 +32,7 @@ foreach inst [$block getInsts] {
     }
     set nets [lmap pin {CLK D QN} { [$inst findITerm $pin] getNet }]
     $inst rename ${name}_plain
-    set twin [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_${flavour}] $name]
+    set twin [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_R] $name]
     odb::dbInst_destroy $inst
     foreach pin {CLK D QN} net $nets {
         if {$net ne "NULL"} {

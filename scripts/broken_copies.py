@@ -57,6 +57,15 @@ def stage_tables(path, out):
         csv.writer(handle).writerows(negative)
     print(f"broken_copies: {out}/negative_row.csv: csa at -0.1 ps")
 
+    # Leave the rnd stage a little under the margin
+    thin = [list(row) for row in rows]
+    for row in thin[1:]:
+        if row[group] == "rnd":
+            row[worst] = "46.9"
+    with open(os.path.join(out, "thin_row.csv"), "w", newline="") as handle:
+        csv.writer(handle).writerows(thin)
+    print(f"broken_copies: {out}/thin_row.csv: rnd at 46.9 ps")
+
     # Leave the SRAM inputs without a timed endpoint
     empty = [list(row) for row in rows]
     for row in empty[1:]:

@@ -70,6 +70,7 @@ endef
 BAD_OUT_RTL = $(filter-out rtl/bwl_fir.sv,$(RESET_RTL)) $(BAD_DIR)/out_valid_reset/bwl_fir.sv
 BAD_BUS_RTL = $(filter-out rtl/bwl_ahb.sv,$(RESET_RTL)) $(BAD_DIR)/bus_ready_reset/bwl_ahb.sv
 NEGATIVE_ROW = python3 scripts/stage_table.py $(BAD_DIR)/negative_row.csv
+THIN_ROW = python3 scripts/stage_table.py $(BAD_DIR)/thin_row.csv
 EMPTY_GROUP = python3 scripts/stage_table.py $(BAD_DIR)/empty_group.csv
 FAST_CLOCK = $(call BAD_CHECK,fast_clock) stage-table CHECK_SDC=$(BAD_DIR)/fast_clock.sdc
 SLVT_OVER = $(call BAD_CHECK,slvt_over_limit) slvt-share CHECK_DEF=$(BAD_DIR)/slvt_over_limit.def
@@ -78,18 +79,26 @@ CHAIN_BYPASS = $(call BAD_CHECK,chain_bypass) scan-shift CHECK_NETLIST=$(BAD_DIR
 OUT_VALID_RESET = $(call BAD_CHECK,out_valid_reset) reset-four-state RESET_RTL="$(BAD_OUT_RTL)"
 BUS_READY_RESET = $(call BAD_CHECK,bus_ready_reset) reset-four-state RESET_RTL="$(BAD_BUS_RTL)"
 
-own-checks-bad: $(CHECK_DIR)/stage_slack.csv $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_CHAINS)
+# The hold ECO on a copy of the layout, one round and a floor of 30 ps that
+# no layout keeps, must fail on the figure timed after that round
+HOLD_ECO_DIR = $(BAD_DIR)/hold_eco_floor
+HOLD_ECO_FLOOR = mkdir -p $(HOLD_ECO_DIR) && cp $(FLOW_DIR)/7_power.odb $(HOLD_ECO_DIR)/ && \
+	FLOW_OUT=$(HOLD_ECO_DIR) FLOW_SDC=$(FUNC_SDC) FLOW_HOLD_ROUNDS=1 FLOW_HOLD_FLOOR=30 $(PNR) flow/hold_eco.tcl
+
+own-checks-bad: $(CHECK_DIR)/stage_slack.csv $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_CHAINS) $(FLOW_DIR)/7_power.odb
 	mkdir -p $(BAD_DIR)
 	python3 scripts/broken_copies.py --table $(CHECK_DIR)/stage_slack.csv --sdc $(CHECK_SDC) --def $(CHECK_DEF) \
 		--netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --rtl rtl/bwl_fir.sv rtl/bwl_ahb.sv --out $(BAD_DIR)
-	$(call expect_failure,negative_row,$(NEGATIVE_ROW),stage_table: csa registers miss setup by)
+	$(call expect_failure,negative_row,$(NEGATIVE_ROW),stage_table: csa registers keep -0.1 ps, under the margin)
+	$(call expect_failure,thin_row,$(THIN_ROW),stage_table: rnd registers keep 46.9 ps, under the margin)
 	$(call expect_failure,empty_group,$(EMPTY_GROUP),stage_table: SRAM inputs match no timed endpoint)
-	$(call expect_failure,fast_clock,$(FAST_CLOCK),stage_table: csa registers miss setup by)
+	$(call expect_failure,fast_clock,$(FAST_CLOCK),stage_table: [a-z ]+ keep -[0-9.]+ ps, under the margin)
 	@echo "own-checks-bad: slvt_at_limit, which must pass"
 	python3 scripts/slvt_share.py $(BAD_DIR)/slvt_at_limit.def > $(BAD_DIR)/slvt_at_limit.log
 	$(call expect_failure,slvt_over_limit,$(SLVT_OVER),slvt_share: FAIL: [0-9]+ SLVT)
 	$(call expect_failure,scan_enable_low,$(ENABLE_LOW),scan_shift: chain [0-9] does not shift)
 	$(call expect_failure,chain_bypass,$(CHAIN_BYPASS),scan_chains: FAIL: chain [0-9]: the layout holds)
+	$(call expect_failure,hold_eco_floor,$(HOLD_ECO_FLOOR),FLOW-FAIL: worst hold [0-9.]+ ps at FF after the ECO, under 30.0 ps)
 	$(call expect_failure,out_valid_reset,$(OUT_VALID_RESET),reset_x: out_\* read)
 	$(call expect_failure,bus_ready_reset,$(BUS_READY_RESET),reset_x: hreadyout)
 	@echo "own-checks-bad: PASS: every check failed on its broken input"

@@ -19,6 +19,9 @@ ALL_METALS = ROUTING_LAYERS + ["M8", "M9"]
 SAMPLE_CHAINS = 7
 PLACED = ("PLACED", "FIRM", "LOCKED", "COVER")
 TOLERANCE = 0.002
+SPARE_KINDS = {"tie", "nand2", "nor2", "inv_a", "inv_b", "aoi22", "oai22", "mux", "buf", "flop"}
+SPARE_SHARE = (0.01, 0.02)
+SPARE = re.compile(r"^spare_(.+)_(\d+)_([a-z0-9_]+)$")
 
 
 def load(path):
@@ -272,6 +275,72 @@ def check_scan(layout, report):
                  f"chains 0 to 6 hold {lengths}, chain 7 holds {len(chains.get(SAMPLE_CHAINS, []))}")
 
 
+def check_spares(layout, report):
+    groups = {}
+    spare_area = 0.0
+    cell_area = 0.0
+    for inst in layout["instances"]:
+        if inst["class"].startswith("BLOCK") or inst["master"].startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        cell_area += area(inst["box"])
+        match = SPARE.match(plain(inst["name"]))
+        if not match:
+            continue
+        region, index, kind = match.groups()
+        groups.setdefault((region, index), {})[kind] = inst
+        spare_area += area(inst["box"])
+    regions = {}
+    for region, _ in groups:
+        name = "array" if region.startswith("phase") else region
+        regions[name] = regions.get(name, 0) + 1
+    kinds = {}
+    for members in groups.values():
+        for kind, inst in members.items():
+            kinds[inst["master"]] = kinds.get(inst["master"], 0) + 1
+    print("floorplan_check: spare cells by kind: " +
+          ", ".join(f"{count} {master}" for master, count in sorted(kinds.items())))
+    report.check("spare regions", all(regions.get(name, 0) > 0 for name in ("array", "output", "bus")),
+                 ", ".join(f"{count} groups in the {name}" for name, count in sorted(regions.items())) or "no spares")
+    incomplete = [f"spare_{region}_{index}" for (region, index), members in groups.items()
+                  if set(members) != SPARE_KINDS]
+    report.check("spare groups complete", groups and not incomplete,
+                 f"{len(groups)} groups of {len(SPARE_KINDS)} cells" +
+                 (f", incomplete: {', '.join(incomplete[:3])}" if incomplete else ""))
+    driving = [plain(inst["name"]) for members in groups.values() for kind, inst in members.items()
+               if kind != "tie" and ("Y" in inst["nets"] or "QN" in inst["nets"])]
+    floating = [plain(inst["name"]) for (region, index), members in groups.items()
+                for kind, inst in members.items()
+                if "A" in inst["nets"] and plain(inst["nets"]["A"]) != f"spare_{region}_{index}_low"]
+    report.check("spare outputs open and inputs tied", not driving and not floating,
+                 f"{len(driving)} spares drive a net, {len(floating)} have an input off their tie" +
+                 (f", such as {(driving + floating)[0]}" if driving or floating else ""))
+    share = spare_area / cell_area if cell_area else 0.0
+    low, high = SPARE_SHARE
+    report.check("spare area", low <= share <= high,
+                 f"{spare_area:.1f} um2, {100 * share:.2f}% of {cell_area:.1f} um2 of standard cells, "
+                 f"for {100 * low:.0f}% to {100 * high:.0f}%")
+
+    # The output stage and the bus unit hold more spares for their area than the array
+    def density(names, box):
+        count = sum(1 for (region, _), members in groups.items()
+                    if (region.startswith("phase") and "array" in names or region in names)
+                    and covers(box, members.get("tie", {"box": [0, 0, 0, 0]})["box"]))
+        return count / area(box) if area(box) else 0.0
+    bands = layout["bands"]
+    west_x, east_x, notch_x = bands["array_x"]
+    south_top = bands["south"][3]
+    array_box = [west_x, south_top, east_x, layout["core"][3]]
+    array = density({"array"}, array_box)
+    east = bands["east"]
+    output = density({"output"}, [east[0], layout["core"][1], east[2], east[3]])
+    report.check("spares near the outputs", output > array,
+                 f"{output * 1000:.2f} groups per 1000 um2 in the east column and below it, "
+                 f"against {array * 1000:.2f} in the array")
+    bus = density({"bus"}, bands["south"])
+    report.check("spares near the bus unit", bus > array,
+                 f"{bus * 1000:.2f} groups per 1000 um2 in the south band, against {array * 1000:.2f} in the array")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placed", help="JSON of the placed stage, written by the flow's dump stage")
@@ -290,6 +359,7 @@ def main():
     check_macros(placed, report)
     check_layers(placed, report)
     check_scan(placed, report)
+    check_spares(placed, report)
     print(f"floorplan_check: {'FAIL, ' + str(report.failures) + ' rules broken' if report.failures else 'pass'}")
     return 1 if report.failures else 0
 

@@ -143,6 +143,23 @@ def west_band_crowded(layout):
                            west[1] + 1.27]
 
 
+def spare_output_used(layout):
+    inst = first(layout["instances"], lambda item: item["name"].startswith("spare_") and item["name"].endswith("_nand2"))
+    inst["nets"]["Y"] = "spare_used"
+
+
+def spare_group_short(layout):
+    inst = first(layout["instances"], lambda item: item["name"].startswith("spare_") and item["name"].endswith("_mux"))
+    layout["instances"].remove(inst)
+
+
+def spares_off_outputs(layout):
+    array = first(layout["instances"], lambda item: item["name"].startswith("spare_phase"))
+    for inst in layout["instances"]:
+        if inst["name"].startswith("spare_output_"):
+            inst["box"] = list(array["box"])
+
+
 # Each case: name, input it breaks, how, and the check that must then fail
 CASES = [
     ("outline", "placed", grow_die, "floorplan"),
@@ -165,6 +182,9 @@ CASES = [
     ("chain on the wrong clock", "placed", chain_wrong_clock, "floorplan"),
     ("synchronizer on a chain", "placed", chain_synchronizer, "floorplan"),
     ("chains unbalanced", "placed", chains_unbalanced, "floorplan"),
+    ("spare output used", "placed", spare_output_used, "floorplan"),
+    ("spare group without its multiplexer", "placed", spare_group_short, "floorplan"),
+    ("no spares near the outputs", "placed", spares_off_outputs, "floorplan"),
     ("band density", "placed", west_band_crowded, "utilization"),
 ]
 

@@ -24,6 +24,10 @@ ROWS = [
     ("other", "other endpoints"),
 ]
 OPTIONAL = {"other"}
+
+# Setup slack that every row keeps at SS, 5% of the 941 ps period, which the
+# specification's timing budget holds back for the chip
+MARGIN_PS = 47.0
 HEADER = ["group", "endpoints", "unconstrained", "worst_ps", "endpoint", "startpoint"]
 
 
@@ -93,8 +97,9 @@ def main():
                 problems.append(f"{title} match no timed endpoint")
             body.append([title, str(timed), "none", ""])
             continue
-        if row["worst"] < 0:
-            problems.append(f"{title} miss setup by {-row['worst']:.1f} ps ({row['start']} to {row['endpoint']})")
+        if row["worst"] < MARGIN_PS:
+            problems.append(f"{title} keep {row['worst']:.1f} ps, under the margin of {MARGIN_PS:.0f} ps "
+                            f"({row['start']} to {row['endpoint']})")
         body.append([title, str(timed), f"{row['worst']:.1f}", f"{row['start']} to {row['endpoint']}"])
         print(f"stage_table: {title}: {timed} endpoints, worst {row['worst']:.1f} ps")
 
@@ -113,7 +118,8 @@ def main():
         print(f"stage_table: FAIL: {len(problems)} problems")
         return 1
     worst = min(rows[group]["worst"] for group, _ in ROWS if rows[group]["worst"] is not None)
-    print(f"stage_table: PASS: every stage and path meets setup at SS, worst {worst:.1f} ps")
+    print(f"stage_table: PASS: every stage and path keeps the margin of {MARGIN_PS:.0f} ps at SS, "
+          f"worst {worst:.1f} ps")
     return 0
 
 
