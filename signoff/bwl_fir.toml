@@ -17,6 +17,18 @@ gds = "$final/bwl_fir.gds"
 figure = "ir_drop_pct"
 max = 1.0
 
+# Power of the standard cells in the workload, SRAMs left out: 5% under
+# release 1.0's 8.90 mW
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 8.45
+
+# Setup slack kept at SS for the chip, 5% of the 941 ps period
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.047
+
 # Views for chip integration, built by make views
 [[rebuilt]]
 committed = "views/bwl_fir.lef"
