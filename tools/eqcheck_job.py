@@ -54,13 +54,23 @@ if header_edits != 1 or declaration_edits != 1:
 # Copy the stages that guide the proof
 shutil.copytree(synth_dir / "stages", inputs / "stages")
 
+# The layout swaps cells to RVT, so the netlist side also reads the RVT twin
+# of each LVT library
+netlist_libraries = list(libraries)
+for library in libraries:
+    twin = library.replace("_LVT_", "_RVT_")
+    if twin != library:
+        if not Path(twin).exists():
+            sys.exit(f"eqcheck job: no RVT library {twin}")
+        netlist_libraries.append(twin)
+
 # Write the job
 job = f"""input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/bwl_fir.v', 'in/ref.v.boxes']
 verilog_design1_top: 'bwl_fir'
 verilog_design2_top: 'bwl_fir'
-liberty_files: [{", ".join(f"'{library}'" for library in libraries)}]
+liberty_files: [{", ".join(f"'{library}'" for library in netlist_libraries)}]
 mode: replace
 golden_x: free
 coarse_cells: true
