@@ -60,13 +60,13 @@ $(FLOW_DIR)/3_scan.odb: flow/scan_swap.tcl $(FLOW_INPUTS) $(FLOW_DIR)/2_pdn.odb
 
 # Global placement, stitching, repair and legalization; 4_global is saved on
 # the way
-$(FLOW_DIR)/5_place.odb: flow/place.tcl flow/scan_stitch.tcl $(FLOW_INPUTS) $(FLOW_DIR)/3_scan.odb
+$(FLOW_DIR)/5_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_INPUTS) $(FLOW_DIR)/3_scan.odb
 	$(call run_stage,flow/place.tcl,5_place)
 
 $(FLOW_DIR)/5_place.def $(FLOW_DIR)/5_place.v: $(FLOW_DIR)/5_place.odb
 
 # Clock trees, then setup and hold repair behind them
-$(FLOW_DIR)/6_cts.odb: flow/cts.tcl $(FLOW_INPUTS) $(FLOW_DIR)/5_place.odb
+$(FLOW_DIR)/6_cts.odb: flow/cts.tcl flow/scan_order.tcl $(FLOW_INPUTS) $(FLOW_DIR)/5_place.odb
 	$(call run_stage,flow/cts.tcl,6_cts)
 
 # Hold repair against the scan shift constraints

@@ -129,15 +129,6 @@ proc check_constraints {} {
     set report $out/reports/check_setup.rpt
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
     set text [string trim [read [set channel [open $report]]][close $channel]]
-
-    # Spare flip-flops have their clock tied low until a change uses them
-    set spares [lsearch -all -inline -regexp [split $text \n] {^\s+spare_\S+_flop/CLK$}]
-    if {[llength $spares] > 0} {
-        set header "Warning: There are [llength $spares] unclocked register/latch pins."
-        set lines [lsearch -all -inline -not -regexp [split $text \n] {^\s+spare_\S+_flop/CLK$}]
-        set text [string trim [join [lsearch -all -inline -not -exact $lines $header] \n]]
-        puts "flow: [llength $spares] spare flip-flops have no clock"
-    }
     check_setup -verbose -no_input_delay -no_output_delay > $out/reports/check_ports.rpt
     if {$text ne ""} {
         puts $text

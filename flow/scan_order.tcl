@@ -5,7 +5,7 @@
 # Each chain keeps its flip-flops and ports, and is ordered again from the
 # latest clock arrival at FF to the earliest, in bands of scan_band ps. Within
 # a band the stitched order by place is kept, so neighbours stay neighbours.
-set scan_band 4.0
+set scan_band 1.0
 set block [ord::get_db_block]
 
 # Follow a chain from its buffered scan input through SI and QN

@@ -1,7 +1,11 @@
 # Spare cells
 
 # Each group holds the gates that a metal-only change most often needs, with
-# one tie cell that holds all their inputs low. Their outputs stay open.
+# one tie cell that holds all their inputs low. Their outputs stay open. The
+# spare flip-flop takes its clock from the nearest clock gate whose enable is
+# rarely on, so it is a timed register that costs almost no clock power: a
+# bank's active-coefficient gate (a switch or a reset), or in the bus unit the
+# gate of the CTRL register.
 set spare_kinds {
     nand2 NAND2x1_ASAP7_75t_R
     nor2 NOR2x1_ASAP7_75t_R
@@ -12,6 +16,30 @@ set spare_kinds {
     mux AO22x1_ASAP7_75t_R
     buf BUFx4_ASAP7_75t_R
     flop DFFHQNx1_ASAP7_75t_R
+}
+
+# Find the gated clock for a spare flip-flop at a point
+proc spare_clock {name x y} {
+    global block dbu
+    set pattern [expr {[string match spare_bus_* $name] ? {^u_ahb\.u_ctrl_gate\.u_icg$} :
+        {^g_bank\[[0-9]+\]\.u_bank\.u_active_gate\.u_icg$}}]
+    set best ""
+    set best_distance 0
+    foreach inst [$block getInsts] {
+        if {![regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+            continue
+        }
+        lassign [$inst getLocation] gate_x gate_y
+        set distance [expr {abs($gate_x / double($dbu) - $x) + abs($gate_y / double($dbu) - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        fail "no clock gate matches $pattern for $name"
+    }
+    return [[$best findITerm GCLK] getNet]
 }
 
 # Put one group around a point, in a row of cells from west to east
@@ -28,6 +56,9 @@ proc place_spare_group {name x y} {
             if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
                 $iterm connect $tie_net
             }
+        }
+        if {$kind eq "flop"} {
+            [$inst findITerm CLK] connect [spare_clock $name $x $y]
         }
         lappend cells $inst
     }
@@ -111,9 +142,13 @@ lassign [dict get $bands east] east_lx east_ly east_ux east_uy
 spread_spares output [list [list $east_lx [expr {$output_ly + 1.5}] $east_ux [expr {$output_uy - 1.5}]]] 2 4
 spread_spares bus [list [register_box {^u_ahb\.}]] 4 2
 
-# Keep the spares and their ties out of every repair
+# Keep the spares and their ties out of every repair. The flip-flops stay
+# free, because the tree builder stops on a sink under dont_touch, and no
+# repair sizes a flip-flop.
 foreach inst $spare_insts {
-    set_dont_touch [get_cells [$inst getName]]
+    if {![string match *_flop [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
 }
 foreach net $spare_nets {
     set_dont_touch [get_nets [$net getName]]
