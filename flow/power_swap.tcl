@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] load.tcl]
 load_stage 7_route 1 {ss}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+file mkdir $out/reports
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/reports/7_power.spef
 read_spef $out/reports/7_power.spef
@@ -25,10 +26,12 @@ proc cell_slack {cell} {
     return $worst
 }
 
-# List the LVT and SLVT logic cells with a slower twin free for use: RVT,
-# and for SLVT also LVT. A swap keeps the size, so the weakest sizes are free
-# here too. Clock tree cells, clock gates and cells under dont_touch stay as
-# they are.
+# List the LVT and SLVT cells with a slower twin free for use: RVT, and for
+# SLVT also LVT. A swap keeps the size, so the weakest sizes are free here
+# too. Clock tree buffers are listed as well. No data path runs through them,
+# so each is kept, and the final setup check below and the hold ECO at FF
+# judge what their later clock does. Clock gates and cells under dont_touch
+# stay as they are.
 unset_dont_use {*xp*_ASAP7_75t_R *xp*_ASAP7_75t_L}
 set_dont_use {XNOR2*_ASAP7_75t_R XOR2*_ASAP7_75t_R HAxp5_ASAP7_75t_R}
 set candidates {}
@@ -45,13 +48,7 @@ foreach cell [get_cells *] {
             lappend twins [lindex $twin 0]
         }
     }
-    set clock_cell 0
-    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-        if {[sta::is_clock $pin]} {
-            set clock_cell 1
-        }
-    }
-    if {[llength $twins] > 0 && !$clock_cell} {
+    if {[llength $twins] > 0} {
         lappend candidates [list [cell_slack $cell] $cell $original $twins]
     }
 }

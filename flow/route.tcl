@@ -14,9 +14,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # Route globally; any overflow stops the stage here
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/7_route.congestion.rpt
 
-# Repair timing on the routes, then route the changes again
+# Repair timing on the routes, setup to the margin that power recovery keeps,
+# then route the changes again
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 55
+repair_timing -setup -setup_margin 50
 repair_timing -hold -hold_margin 10
 repair_design
 detailed_placement

@@ -5,20 +5,18 @@ import argparse
 import re
 import sys
 
-CHIP_LATE = re.compile(r"^set_timing_derate -late -cell_delay -net_delay ([0-9.]+)\s*$")
-SRAM_LATE = re.compile(r"^set_timing_derate -late -cell_delay ([0-9.]+) \[get_lib_cells \*/fakeram7_64x28\]\s*$")
-
-
-def late_derates(path):
+def derates(path, edge):
+    chip_line = re.compile(rf"^set_timing_derate -{edge} -cell_delay -net_delay ([0-9.]+)\s*$")
+    sram_line = re.compile(rf"^set_timing_derate -{edge} -cell_delay ([0-9.]+) \[get_lib_cells \*/fakeram7_64x28\]\s*$")
     chip, sram = None, None
     with open(path) as handle:
         for line in handle:
-            if found := CHIP_LATE.match(line):
+            if found := chip_line.match(line):
                 chip = float(found.group(1))
-            elif found := SRAM_LATE.match(line):
+            elif found := sram_line.match(line):
                 sram = float(found.group(1))
     if chip is None or sram is None:
-        sys.exit(f"sram_liberty: {path} lacks the chip's or the SRAM's late cell derate")
+        sys.exit(f"sram_liberty: {path} lacks the chip's or the SRAM's {edge} cell derate")
     return chip, sram
 
 
@@ -26,14 +24,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("liberty", help="the kit's SRAM Liberty")
     parser.add_argument("--sdc", nargs="+", required=True, help="the block's constraints, which must agree")
+    parser.add_argument("--edge", choices=("late", "early"), required=True,
+                        help="scale by the late or the early derates")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    # Take the ratio of the SRAM's late derate to the chip's
-    derates = {late_derates(path) for path in arguments.sdc}
-    if len(derates) != 1:
-        sys.exit(f"sram_liberty: the late derates differ between {' '.join(arguments.sdc)}: {sorted(derates)}")
-    chip, sram = derates.pop()
+    # Take the ratio of the SRAM's derate to the chip's
+    found = {derates(path, arguments.edge) for path in arguments.sdc}
+    if len(found) != 1:
+        sys.exit(f"sram_liberty: the {arguments.edge} derates differ between {' '.join(arguments.sdc)}: {sorted(found)}")
+    chip, sram = found.pop()
     scale = sram / chip
 
     with open(arguments.liberty) as handle:
@@ -59,7 +59,7 @@ def main():
         sys.exit(f"sram_liberty: {arguments.liberty} has no cell_rise or cell_fall table")
 
     note = (f"/* Run-time copy for the block's timing models: cell delays scaled by {sram:.2f}/{chip:.2f}, "
-            f"the SRAM's late derate over the chip's. Never used for the layout or sign-off. */")
+            f"the SRAM's {arguments.edge} derate over the chip's. Never used for the layout or sign-off. */")
     with open(arguments.out, "w") as handle:
         handle.write(note + "\n" + "\n".join(output) + "\n")
     print(f"sram_liberty: scaled {scaled} delay tables by {sram:.2f}/{chip:.2f} = {scale:.4f}, wrote {arguments.out}")

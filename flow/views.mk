@@ -22,33 +22,39 @@ $(FINAL_DIR)/bwl_fir_%_views.sdc: constraints/bwl_fir_%.sdc
 	mkdir -p $(FINAL_DIR)
 	grep -v '^set_driving_cell' $< > $@
 
-# SRAM view for the models alone. The model writer leaves derates out and the
-# chip applies its own 5% to the model, while the block derates the
-# typical-only SRAM by 10%. Scaling the SRAM's delays by 1.10/1.05 gives the
-# block's late clock to output on the arcs through it once the chip's 1.05 is
-# applied. The same tables make the early delay through the SRAM 10% later
-# than the block's 0.90, which would be unsafe for hold at the chip. No
-# earliest output arc runs through the SRAM, because a bus register sets the
-# earliest arrival at every hrdata bit, and the read-back's 2 ps limit on the
-# earliest clock to output would show a change. The SRAM's setup and hold
-# tables are not scaled, because a cell delay derate leaves them alone.
-VIEW_SRAM_LIB = $(FLOW_DIR)/views/fakeram7_64x28.lib
+# SRAM views for the models alone. The model writer leaves derates out and
+# the chip applies its own 5% to the model, while the block derates the
+# typical-only SRAM by 10%. Each model is written twice, with the SRAM's
+# delays scaled by the ratio of the late derates (1.10/1.05) and of the early
+# ones (0.90/0.95), and each output's earliest arc is taken from the early
+# version and every other arc from the late one. Once the chip's derates are
+# applied, the arcs through an SRAM then give the block's own figures. The
+# SRAM's setup and hold tables are not scaled, because a cell delay derate
+# leaves them alone.
+VIEW_WORK = $(FLOW_DIR)/views
 
-$(VIEW_SRAM_LIB): flow/sram_liberty.py $(FUNC_SDC) $(SHIFT_SDC)
+$(VIEW_WORK)/fakeram7_64x28_%.lib: flow/sram_liberty.py $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(dir $@)
-	python3 flow/sram_liberty.py $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib --sdc $(FUNC_SDC) $(SHIFT_SDC) --out $@
+	python3 flow/sram_liberty.py $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib --sdc $(FUNC_SDC) $(SHIFT_SDC) \
+		--edge $* --out $@
 
-# Liberty of each mode and corner, each from a session of its own
-VIEW_MODEL = flow/views.tcl $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(VIEW_SRAM_LIB)
+# Liberty of each mode, corner and SRAM scaling, each from a session of its
+# own: $(call model_rules,MODE,EDGE)
+VIEW_MODEL = flow/views.tcl $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef
 
-$(FINAL_DIR)/bwl_fir_func_%.lib: $(VIEW_MODEL) $(FINAL_DIR)/bwl_fir_func_views.sdc
-	$(call run_stage,flow/views.tcl,views_func_$*,VIEW_KIND=lib VIEW_MODE=func VIEW_CORNER=$* \
-		FLOW_SDC=$(FINAL_DIR)/bwl_fir_func_views.sdc FLOW_SRAM_LIBERTY=$(VIEW_SRAM_LIB))
+define model_rules
+$(VIEW_WORK)/bwl_fir_$(1)_%_$(2).lib: $(VIEW_MODEL) $(VIEW_WORK)/fakeram7_64x28_$(2).lib $(FINAL_DIR)/bwl_fir_$(1)_views.sdc
+	$$(call run_stage,flow/views.tcl,views_$(1)_$$*_$(2),VIEW_KIND=lib VIEW_MODE=$(1) VIEW_CORNER=$$* VIEW_EDGE=$(2) \
+		FLOW_SDC=$(FINAL_DIR)/bwl_fir_$(1)_views.sdc FLOW_SRAM_LIBERTY=$(VIEW_WORK)/fakeram7_64x28_$(2).lib)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach edge,late early,$(eval $(call model_rules,$(mode),$(edge)))))
 
-$(FINAL_DIR)/bwl_fir_shift_%.lib: $(VIEW_MODEL) $(FINAL_DIR)/bwl_fir_shift_views.sdc
-	$(call run_stage,flow/views.tcl,views_shift_$*,VIEW_KIND=lib VIEW_MODE=shift VIEW_CORNER=$* \
-		FLOW_SDC=$(FINAL_DIR)/bwl_fir_shift_views.sdc FLOW_SRAM_LIBERTY=$(VIEW_SRAM_LIB))
+# Each model from its late and early versions
+$(FINAL_DIR)/bwl_fir_%.lib: flow/merge_models.py $(VIEW_WORK)/bwl_fir_%_late.lib $(VIEW_WORK)/bwl_fir_%_early.lib
+	python3 flow/merge_models.py $(VIEW_WORK)/bwl_fir_$*_late.lib $(VIEW_WORK)/bwl_fir_$*_early.lib --out $@
 
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach edge,late early,\
+	$(VIEW_WORK)/bwl_fir_$(mode)_$(corner)_$(edge).lib)))
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(FINAL_DIR)/bwl_fir_$(mode)_views.sdc)
 
 # Set of views for chip integration, each read back once
