@@ -8,7 +8,8 @@ Rows DR-1 to DR-10 come from the first review and R2-1 to R2-4 from the second.
 The cell counts, densities and slacks in those failing cases are estimates from
 cell tables, not runs. Rows P-1 to P-3 were found in runs. Rows RR-1 to RR-9
 come from a reading of the signed-off design against the outline limit and the
-needs of chip integration, and each was then shown by the run or table named in
+needs of chip integration, and RR-10 to RR-13 from a reading of release 1.0's
+hand-off set and hold ECO. Each was then shown by the run or table named in
 its last column.
 
 A testbench run is named by the plusargs with which the bench starts it. All
@@ -307,6 +308,65 @@ outline.
      - The notes give the earliest and latest insertion delay of ``clk`` and
        ``hclk`` at SS and FF, from the models and from the routed layout.
      - the insertion delay table of ``make handoff`` (run ``outline_53``)
+   * - RR-10
+     - The hand-off set held the block's own SDCs, which source
+       ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. A timer without the
+       sign-off command stops at line 27 of ``bwl_fir_func.sdc``, so the chip
+       could not time the netlist and SPEF under the block's budgets from the
+       set alone.
+     - high
+     - ``make handoff`` writes one SDC per mode and corner
+       (``bwl_fir_func_ss.sdc`` and so on) from the block's SDC, with the
+       reference pin that ``at_mean_arrival`` finds on the hand-off netlist
+       and SPEF at that corner alone written out in place of the call.
+     - the netlist read-back in ``make handoff``: each hand-off SDC, read in a
+       session that refuses every ``source``, gives the same worst setup and
+       hold slack as the block's SDC, overall and at the ports, within 0.5 ps
+       (0.00 ps measured in both modes at SS and FF), and the same session
+       fails at line 27 of ``bwl_fir_func.sdc`` (run ``handoff_11a``)
+   * - RR-11
+     - The GDS boundary layer 235/0 held the DEF's die area, a box of
+       109.944 um by 73.170 um that covers the 32.994 um by 29.430 um notch,
+       while the LEF gives the L. A chip flow that takes the outline from the
+       GDS sees the trigger block in the notch as an overlap.
+     - medium
+     - The GDS merge replaces the box with the L of the outline, the same six
+       corners as the LEF's ``OVERLAP`` polygon.
+     - the GDS read-back in ``make handoff``, which holds 235/0 to the L and
+       fails on the GDS merged from the DEF alone (run ``handoff_11a``), and
+       the sign-off command's ``drc`` and ``lvs``, which passed on the L (run
+       ``so_gds``)
+   * - RR-12
+     - The functional models gave ``hrdata[27:0]`` a clock to output up to
+       10.7 ps earlier than the routed block at FF (10.0 ps at SS on
+       ``hrdata[10]``), because the model writer leaves derates out and the
+       block derates its typical-only SRAM by 10% where the chip applies 5% to
+       the model. A bus read path at the top could pass on the model and fail
+       on the block, unless the chip's owner added 11 ps by hand.
+     - medium
+     - Each model is written twice, from a run-time copy of the SRAM Liberty
+       with its delay tables scaled by 1.10/1.05 and by 0.90/0.95, and each
+       output's earliest arc is taken from the early version and every other
+       arc from the late one. A late-scaled model alone gave ``hrdata[16]``
+       18 ps more than the block on its earliest arc at SS, once its earliest
+       path ran through an SRAM in the recovered layout.
+     - the port timing read-back in ``make handoff``, which fails on any port
+       over 2 ps but the listed ``rst_n`` and ``hrdata[8]`` figures, fails on
+       the models without the chip's derate, and failed on ``hrdata[16]``
+       with the late-scaled model alone; the ``rebuilt`` check of the
+       committed models
+   * - RR-13
+     - The hold ECO timed the layout at the start of each round and never after
+       the third round's buffers. A layout that missed hold by 1 ps at the
+       start of the third round got its buffers and then failed the stage on
+       the figure from before them, and one that passed logged a worst hold
+       that was no longer the layout's.
+     - low
+     - The stage extracts and times the layout once more after its last
+       round, logs that figure and fails on a miss there.
+     - the ``hold_eco_floor`` case of ``make own-checks-bad``, which runs the
+       stage on a copy of the layout with one round and a floor of 30 ps and
+       must fail on the figure timed after that round
 
 Mutants that survive
 --------------------

@@ -486,8 +486,16 @@ Every flip-flop except those of the synchronizers becomes a mux-D scan
 flip-flop. The RTL has plain flip-flops. The flow swaps them after the
 floorplan and stitches them by location after global placement into eight
 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the ``clk``
-flip-flops and are of equal length within one flip-flop. Chain 7 holds the
-``hclk`` flip-flops. In the RTL, ``scan_out`` is tied to zero.
+flip-flops in seven strips of equal count from west to east, and are of equal
+length within one flip-flop. Chain 7 holds the ``hclk`` flip-flops. In the RTL,
+``scan_out`` is tied to zero.
+
+A shift path has only the clock-to-output delay of its flip-flop against the
+hold check, so it misses hold wherever it runs into a flip-flop that the tree
+clocks later. Once the clock trees are built, each chain keeps its flip-flops
+and is ordered again from the latest clock arrival at FF to the earliest, in
+bands of 4 ps, keeping the order by place within a band. A shift path then
+runs into a flip-flop clocked no more than 4 ps later than its own.
 
 Clock gates are placed for the ``in`` and history registers (``adc_valid`` or
 reset), each pipeline stage (the valid in front of it, and reset where the stage
@@ -575,6 +583,85 @@ The data flows from west to east.
   placed against the south edge. Their pins lie on M4 along one 6.00 um edge,
   and that edge faces the logic.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later logic change be made in the metal layers alone. They
+are placed after global placement in groups of ten RVT cells. In each group one
+tie cell holds every data input low, and every output is left open. The spare
+gates and ties are under ``dont_touch``, so no repair sizes or removes them.
+Each spare flip-flop takes its clock from the nearest clock gate whose enable
+is rarely on: a bank's active-coefficient gate (open on a switch or a reset),
+or in the bus unit the gate of the CTRL register. It is therefore a timed
+register that costs almost no clock power, and a change that uses it can keep
+that clock or move the pin to another one.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``NAND2x1``
+     - 1
+     - two-input NAND
+   * - ``NOR2x1``
+     - 1
+     - two-input NOR
+   * - ``INVx2``
+     - 2
+     - inverters, one of them for a multiplexer's select
+   * - ``AOI22xp5``
+     - 1
+     - AND-OR-invert
+   * - ``OAI22xp5``
+     - 1
+     - OR-AND-invert
+   * - ``AO22x1``
+     - 1
+     - two-input multiplexer, with an inverter on its select
+   * - ``BUFx4``
+     - 1
+     - buffer for a longer new wire
+   * - ``DFFHQNx1``
+     - 1
+     - flip-flop
+   * - ``TIELOx1``
+     - 1
+     - tie for the group's inputs
+
+The kit has no multiplexer cell, so a multiplexer is made of ``AO22x1`` and an
+inverter. The placement script finds the regions by query. Six groups lie
+along the middle of each phase row and of each part of a row beside the notch,
+eight lie in the east column at the height of the ``rnd`` and ``out``
+registers, and eight over the box of the AHB slave's registers, so the output
+stage and the bus unit, where later changes are most likely, have more spares
+for their area than the array.
+
+.. list-table:: Spare groups by region
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Cells
+   * - phase rows of the array
+     - 30
+     - 300
+   * - output stage, east column
+     - 8
+     - 80
+   * - bus unit, south band
+     - 8
+     - 80
+   * - total
+     - 46
+     - 460
+
+The spares take 1% to 2% of the standard-cell area, and the floorplan check
+counts them by kind and region, checks that every group is complete with its
+outputs open and its inputs tied, and that the output stage and the bus unit
+hold more groups for their area than the array.
+
 Pins and layers
 ~~~~~~~~~~~~~~~
 
@@ -609,8 +696,8 @@ the 3% is shared. The block's own drop, fed at its M9 pins, is held to 1% in the
 project's sign-off configuration, and 2% is left to the chip's grid down to those
 pins.
 
-The whole sign-off run ``so_outline53`` measured the block's static drop at
-0.60% on ``VDD`` and 0.58% on ``VSS``, at the SRAMs' supply pins. The grid is
+The whole sign-off run ``so_11`` measured the block's static drop at 0.60% on
+``VDD``, at the SRAMs' supply pins. The grid is
 the one that run ``ir_1`` first brought under 1% (see *IR drop at the SRAMs*,
 section "Result").
 
@@ -683,9 +770,27 @@ the tree is built.
 The minimum outside delay is zero at every port, so hold is met by the paths
 inside the block with 8 ps of uncertainty. Hold is checked at SS and FF.
 
-SLVT cells may be at most 32% of all cells, and LVT is the base flavour. The
-SRAM's only timing view is typical, so SS and FF timing at its pins is an
-estimate, and the sign-off command derates it by 10%.
+Every path must also keep a setup margin of 47 ps at SS, 5% of the 941 ps
+period, which the block holds back for the chip. It covers what the block's own
+sign-off does not see: crosstalk on the long stage paths, the difference
+between the block's extraction and the chip's once wires pass over it, and the
+SRAM's typical-only timing. The margin applies to every row of the stage table
+and to the setup slack of the sign-off run, where a goal in the project's
+sign-off configuration holds it. The layout aims setup repair at 60 ps after
+the clock tree and 50 ps after global routing, and power recovery gives back
+only the slack above 50 ps.
+
+SLVT cells may be at most 32% of all cells, and LVT is the base flavour of
+synthesis. The scan flip-flops are RVT, and after routing every LVT or SLVT
+logic cell whose paths keep the margin is swapped to its RVT twin (an SLVT
+cell to LVT where RVT is too slow), and so is every clock tree buffer. The
+swap keeps the footprint, so no wire changes. The hold ECO then times the
+layout at FF with the slower clock tree. RVT exclusive-OR, exclusive-NOR and half-adder cells are never used,
+because the kit's RVT library at FF is of a later release whose timing arcs
+for these cells differ from those at SS, and a timer that links the SS cell
+drops the arcs that FF lacks. The SRAM's only timing view is typical, so SS and
+FF timing at its pins is an estimate, and the sign-off command derates it by
+10%.
 
 Tap count
 ---------
@@ -771,10 +876,10 @@ Checks
 
 The sign-off command judges simulation, equivalence, crossings, timing in both
 modes at SS and FF, layout, power grid, IR drop, DRC and LVS. The targets that it
-does not measure are covered as follows. The results come from the layout at
-the present outline (run ``outline_53``, ``make final`` and ``make own-checks``),
-apart from latency and throughput, which come from the testbench runs of the
-whole sign-off run ``so_outline53`` on that layout.
+does not measure are covered as follows. The results come from the layout of
+release 1.1 (run ``power_11``, ``make final`` and ``make own-checks``), apart
+from latency and throughput, which come from the testbench runs of the whole
+sign-off run ``so_11`` on that layout.
 
 .. list-table::
    :header-rows: 1
@@ -788,23 +893,27 @@ whole sign-off run ``so_outline53`` on that layout.
      - 7 cycles on every word, at most 10
      - every testbench run (figures ``bench_min_latency_cycles`` and
        ``bench_max_latency_cycles``)
-     - 7 cycles in all eleven runs, spread 0 (``so_outline53``)
+     - 7 cycles in all eleven runs, spread 0 (``so_11``)
    * - throughput
      - 4 samples per cycle
      - the sustained workload run (figure ``bench_samples_per_cycle``)
-     - 4 (``so_outline53``)
+     - 4 (``so_11``)
    * - stage table
-     - no stage negative at SS
+     - every stage keeps 47 ps at SS
      - the project's stage table script on the routed database
-     - worst +215.3 ps at ``cpa``, table below
+     - worst +50.1 ps at ``pp``, ``csa`` and ``rnd``, table below
    * - SLVT share
      - at most 32% of cells
      - the project's script on the final netlist
-     - 0.36% (88 of 24,670 cells)
+     - 0.15% (37 of 24,559 cells)
    * - utilization
      - 53% of the notched core (52.75% to 53.25%)
      - the project's floorplan check
-     - 53.0% after the scan swap and taps (``outline_53``)
+     - 53.0% after the scan swap and taps (``power_11``)
+   * - spare cells
+     - 1% to 2% of the cell area, more near the outputs and the bus unit
+     - the project's floorplan check
+     - 46 groups, 1.4% (``power_11``)
    * - scan
      - eight chains that shift
      - the project's scan shift simulation
@@ -819,7 +928,7 @@ SS over the paths that end at that stage's registers, and one more row for the
 paths from the ``out`` registers to ``out_*``. The script also reports the
 other register groups and the bus ports.
 
-.. list-table:: Stage table at SS (run ``outline_53``, ``make own-checks``)
+.. list-table:: Stage table at SS (run ``power_11``, ``make own-checks``)
    :header-rows: 1
 
    * - Stage or path
@@ -827,48 +936,48 @@ other register groups and the bus ports.
      - Worst setup slack (ps)
    * - ``in`` registers
      - 464
-     - 363.7
+     - 295.9
    * - ``pre`` registers
      - 884
-     - 216.7
+     - 50.6
    * - ``pp`` registers
      - 3,604
-     - 232.6
+     - 50.1
    * - ``csa`` registers
      - 612
-     - 216.1
+     - 50.1
    * - ``cpa`` registers
      - 236
-     - 215.3
+     - 51.7
    * - ``rnd`` registers
      - 100
-     - 252.9
+     - 50.1
    * - ``out`` registers
      - 100
-     - 556.3
+     - 230.5
    * - ``out`` registers to ``out_*``
      - 50
-     - 233.0
+     - 187.3
    * - active coefficients
      - 420
-     - 447.7
+     - 254.5
    * - shadow registers
      - 280
-     - 3,687.6
+     - 3,600.2
    * - AHB registers
      - 78
-     - 854.7
+     - 805.6
    * - SRAM inputs
      - 180
-     - 1,665.2
+     - 1,549.0
    * - AHB outputs
      - 31
-     - 1,557.0
+     - 1,356.7
 
-The worst path of ``cpa`` runs from the ``csa`` registers of phase 0 through its
-carry-propagate adder, and ``csa`` and ``pre`` lie within 1.4 ps of it. The SRAM's timing view is typical only, so the slacks of the shadow
-registers, SRAM inputs and AHB outputs, whose worst paths start or end at an
-SRAM pin, are estimates.
+Power recovery swaps cells to RVT down to 50 ps, so the five stages from
+``pre`` to ``rnd`` all end within 2 ps of that. The SRAM's timing view is
+typical only, so the slacks of the shadow registers, SRAM inputs and AHB
+outputs, whose worst paths start or end at an SRAM pin, are estimates.
 
 Every testbench run prints ``FIGURE latency_cycles`` with the latency that it
 measured, and fails if any word differs from 7. The workload run also prints

@@ -21,3 +21,15 @@ so_release,22097 cells at 20 taps,signoff (make signoff --release),0.221,0,0.008
 handoff_11a,22097 cells at 20 taps,hand-off views of outline_53 (make handoff-views),0.215,0,0.0093,,,,24675,handoff_11a.rst
 so_gds,22097 cells at 20 taps,signoff (drc and lvs only),,,,,0,,,handoff_11a.rst
 so_slack,22097 cells at 20 taps,signoff (slack only),0.221,0,0.0088,,,,,handoff_11a.rst
+rvt_flops,22097 cells at 20 taps,final (RVT scan flip-flops),0.063,0,0.0048,0,0,,,layout_power11.rst
+so_rvt_flops,22097 cells at 20 taps,signoff (power and slack only),0.073,0,0.0030,,,,,layout_power11.rst
+vt_swap,22097 cells at 20 taps,final (routed RVT swaps at 55 ps; spares),0.055,0,0.0102,0,0,,,layout_power11.rst
+order_4,22097 cells at 20 taps,final (chains by clock arrival in 4 ps bands),0.055,0,0.0102,0,0,,,layout_power11.rst
+slvt_swap,22097 cells at 20 taps,final (SLVT cells swapped too),0.055,0,0.0102,0,0,,,layout_power11.rst
+so_slvt_swap,22097 cells at 20 taps,signoff (power and slack only),0.063,0,0.0101,,,,,layout_power11.rst
+margin_60,22097 cells at 20 taps,final (setup repair at 60 and 55 ps),0.050,0,,0,0,,,layout_power11.rst
+so_margin60,22097 cells at 20 taps,signoff (power and slack only),0.057,0,0.0101,,,,,layout_power11.rst
+so_11a,22097 cells at 20 taps,signoff (whole run; power goal failed),0.049,0,0.0102,0,0,3502,24567,layout_power11.rst
+band_1,22097 cells at 20 taps,final (chains in 1 ps bands; spare flip-flops clocked),0.050,0,0.0103,0,0,3502,,layout_power11.rst
+power_11,22097 cells at 20 taps,final (route repair at 50 ps; clock buffers swapped),0.050,0,0.0103,0,0,3502,24564,layout_power11.rst
+so_11,22097 cells at 20 taps,signoff (whole run),0.052,0,0.0094,0,0,3502,24559,layout_power11.rst

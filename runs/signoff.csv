@@ -1,17 +1,18 @@
 name,figure,value
 bwl_fir,bench_latency_cycles,7
 bwl_fir,bench_samples_per_cycle,4
-bwl_fir,cell_area_um2,3517.64
+bwl_fir,cell_area_um2,3501.93
 bwl_fir,core_area_um2,8044.6
 bwl_fir,die_area_um2,8044.6
 bwl_fir,excepted_endpoints,856
 bwl_fir,exceptions,18
-bwl_fir,hold_slack_ns,0.00876
+bwl_fir,hold_slack_ns,0.009368
 bwl_fir,latency_spread_cycles,0
 bwl_fir,max_delays_ns,4.941
 bwl_fir,period_ns,0.941
-bwl_fir,power_mw,20.4093
-bwl_fir,setup_slack_ns,0.22102
+bwl_fir,power_mw,19.9317
+bwl_fir,setup_slack_ns,0.051884
+bwl_fir,standard_cell_power_mw,8.42165
 bwl_fir,synth_cells,22097
 bwl_fir,timed_endpoints,14242
-bwl_fir,wire_length_um,141431
+bwl_fir,wire_length_um,144152

@@ -11,41 +11,46 @@ flat in ASAP7, and the chip places four copies of it.
 
 ![Routed layout](runs/final.png)
 
-The block is signed off and released as 1.0: `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit `b6af7e5` (tag
-`v1.0`, run `so_release`) gave SIGNOFF PASS under the release bars, with every
-goal of the specification's limits met, the die area of 8,044.6 um² included,
-and the project's own checks and the read-back of every view passed.
-`signoff/pending` is empty. The integration notes name the same commit and run
-in their status, and both documents change together.
+The layout of release 1.1 is signed off: `make signoff` on it (run `so_11`)
+gave SIGNOFF PASS, with every goal of the specification's limits and of the
+project's sign-off configuration met, and the project's own checks and the
+read-back of every view passed. `signoff/pending` is empty. The integration notes name the same
+commit and run in their status, and both documents change together. Release
+1.0 is commit `b6af7e5` (tag `v1.0`, run `so_release`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample clock, setup at SS, 0.63 V, 100 C, 5% OCV | 0.941 ns, slack >= 0 | +0.221 ns | so_release |
-| Hold at SS and FF, both modes | slack >= 0 | +0.009 ns (FF) | so_release |
-| Worst pipeline stage (stage table) | no stage negative | +215.3 ps (`cpa`) | so_release |
-| Latency, port to port | fixed, at most 10 cycles | 7 cycles in all 11 runs | so_release |
-| Throughput | 4 samples a cycle | 4.0 | so_release |
-| Cells | about 50,000 | 22,097 synthesized, 24,670 placed | so_release |
-| SLVT share | at most 32% | 0.36% | so_release |
-| Static IR drop, block's share | at most 1% of the 3% budget | 0.60% (VDD), 0.58% (VSS) | so_release |
-| Power, workload | none | 20.41 mW: SRAMs 11.51 mW, standard cells 8.90 mW | so_release |
-| Outline | 1.5:1, notch 30% x 40% at the northeast | 109.944 x 73.170 um (8,044.6 um²), notch 32.994 x 29.430 um | so_release |
-| Utilization of the notched core at the start | 53% | 52.99% | outline_53, `make ci` |
-| Port registers from the mean clock arrival | within 30 ps | 8.3 ps | so_release |
-| DRC, LVS, routing | clean | 0 markers, 0 router violations | so_release |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 30 of 30 and 19 of 20 | so_release |
+| Sample clock, setup at SS, 0.63 V, 100 C, 5% OCV | 0.941 ns, slack >= 47 ps | +0.052 ns | so_11 |
+| Hold at SS and FF, both modes | slack >= 0 | +0.009 ns (FF) | so_11 |
+| Worst pipeline stage (stage table) | every stage >= 47 ps | +50.1 ps (`pp`, `csa`, `rnd`) | so_11 |
+| Latency, port to port | fixed, at most 10 cycles | 7 cycles in all 11 runs | so_11 |
+| Throughput | 4 samples a cycle | 4.0 | so_11 |
+| Cells | about 50,000 | 22,097 synthesized, 24,559 placed | so_11 |
+| SLVT share | at most 32% | 0.15% | so_11 |
+| Standard cells' power, workload | at most 8.45 mW | 8.42 mW | so_11 |
+| Standard-cell area | at most 3,517.6 um² (release 1.0) | 3,501.9 um², spares included | so_11 |
+| Hold buffers | at most 700, at most 340 before scan inputs | 409, 126 before scan inputs | power_11 |
+| Spare cells | 1% to 2% of the cell area | 46 groups of 10, 1.4% | power_11 |
+| Static IR drop, block's share | at most 1% of the 3% budget | 0.60% (VDD) | so_11 |
+| Power, workload | none | 19.93 mW: SRAMs 11.51 mW, standard cells 8.42 mW | so_11 |
+| Outline | 1.5:1, notch 30% x 40% at the northeast | 109.944 x 73.170 um (8,044.6 um²), notch 32.994 x 29.430 um | so_11 |
+| Utilization of the notched core at the start | 53% | 52.99% | power_11, `make ci` |
+| Port registers from the mean clock arrival | within 30 ps | 19.5 ps | so_11 |
+| DRC, LVS, routing | clean | 0 markers, 0 router violations | so_11 |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 30 of 30 and 19 of 20 | so_11 |
 
-The table comes from run `so_release`, the sign-off command's figures and the
-project's own checks. The power comes from the sign-off power check on the
-workload run. The SRAMs'
-11.51 mW are the specification's assumed 1.5 mW each (7.50 mW), which the
-sign-off configuration adds on top of 4.01 mW that their typical-only Liberty
-view gives. The standard cells' 8.90 mW split into 5.34 mW internal, 3.53 mW
-switching and 0.03 mW leakage, and by group into 4.58 mW in flip-flops,
-2.57 mW in logic and 1.74 mW in the clock trees.
+The table comes from run `so_11`, the sign-off command's figures and the
+project's own checks, and from run `power_11` (`make final`, `make
+hold-buffers` and the floorplan check) on the same layout. The power comes
+from the sign-off power check on the workload run. The SRAMs' 11.51 mW are the
+specification's assumed 1.5 mW each (7.50 mW), which the sign-off
+configuration adds on top of 4.01 mW that their typical-only Liberty view
+gives. The standard cells' 8.42 mW split by group into 4.33 mW in flip-flops,
+2.45 mW in logic and 1.64 mW in the clock trees, against 4.58, 2.57 and
+1.74 mW in release 1.0. `runs/layout_power11.rst` records how the power, the
+hold buffers and the spare cells were reached.
 
 Figures that rest on the SRAMs' typical-only timing view (with its 10% derate)
 or on their assumed 1.5 mW are estimates. Two departures from the requirements
@@ -57,34 +62,42 @@ section "Tap count"). One mutant in the bus unit survives every run, and a
 proof shows that it changes no output while the bus keeps the AHB-Lite rules,
 as `doc/design_review.rst` lists.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `b6af7e5`, tagged `v1.0`. Its sign-off run is
-`so_release` (`runs/signoff_release.rst`).
+Release 1.1 is signed off in run `so_11` (`runs/layout_power11.rst`). The
+RTL is that of release 1.0.
 
-- Closed: every target of the specification and every goal of its limits, in
-  both modes at SS and FF, with the stage table, scan shift, four-state reset,
-  SLVT share and floorplan checks of the project. The hand-off set (GDS, LEF
-  with the notched outline, routed netlist, SPEF, the SDC of each mode and
-  Liberty of each mode at SS and FF) is built by `make handoff`, and the LEF and
-  Liberty are committed in `views/`.
+- Changed: the layout gives the setup slack above the specification's 47 ps
+  margin back as power. The scan flip-flops and every cell and clock buffer
+  with slack to spare are RVT, so the standard cells take 8.42 mW instead of
+  8.90 mW. The scan chains are ordered by clock arrival after the clock tree,
+  which leaves 409 hold buffers instead of 1,484. 46 groups of spare cells
+  allow a later logic change in metal alone. The hand-off set now carries one
+  SDC per mode and corner that needs no file of the sign-off command, models
+  whose arcs through the SRAMs match the routed block within 2 ps, and a GDS
+  whose boundary is the notched outline. The hold ECO now fails on the layout
+  that it saves.
 - Open: nothing stands in `signoff/pending`. The weaknesses that stay listed
-  are the one surviving mutant of the bus unit, which a proof shows to change no
-  output under the AHB-Lite rules, the five SRAMs in place of four, a cell count
-  under half the estimate, and the tap counts other than 20, which are
-  simulated but not closed.
+  are the one surviving mutant of the bus unit, the five SRAMs in place of
+  four, a cell count under half the estimate, the tap counts other than 20,
+  and spare cells that no change has used yet.
 - Estimates: paths and power at the SRAMs rest on their typical-only view and on
   the specification's assumed 1.5 mW each. DRC was judged on 36 of the 88
   windows that the sign-off command draws.
 
 The views are ready for integration. The chip's owner has not accepted them
 yet. At the top you have to define a layer of type OVERLAP in the technology
-LEF, apply 5% on-chip variation to the models, allow about 11 ps more clock to
-output on `hrdata` than the models give, give `rst_n` its own exception, balance
-the four instances' `clk` pins with the insertion delays in the notes, time the
-scan paths between instances with the shift-mode models, and hold your grid's
-drop down to the block's M9 pins to 2%. `doc/integration.rst` gives each of
-these.
+LEF, apply 5% on-chip variation to the models, give `rst_n` its own exception,
+balance the four instances' `clk` pins with the insertion delays in the notes,
+time the scan paths between instances with the shift-mode models, and hold
+your grid's drop down to the block's M9 pins to 2%. `doc/integration.rst` gives
+each of these.
+
+## Release 1.0
+
+Release 1.0 is commit `b6af7e5`, tagged `v1.0`, signed off in run `so_release`
+(`runs/signoff_release.rst`). Its standard cells took 8.90 mW, it had 1,484
+hold buffers and no spare cells, and its worst stage kept +215.3 ps at SS.
 
 ## Using the repository
 
@@ -105,6 +118,7 @@ scan checks.
 | `make update-views` | copies the built abstract and Liberty into `views/`, which the sign-off run compares with the ones it rebuilds |
 | `make signoff` | the layout from the netlist to GDS, the whole sign-off run, the project's own checks and the read-back of the views; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make own-checks` | stage table, SLVT share, scan shift simulation, four-state reset check, the proof of the surviving mutant and the testbench at 14, 16 and 18 taps |
+| `make own-checks-bad` | each of the project's checks on a broken copy of its input, where it must fail |
 | `make hold-buffers` | hold buffers of the routed layout by endpoint class |
 
 The project needs the machine's `signoff` command, which is the project's
