@@ -10,11 +10,12 @@ load_stage 7_power 1 {ff}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set hold_margin 5.0
+file mkdir $out/reports
 set delay_cell BUFx2_ASAP7_75t_L
 
-# Rounds, and the hold slack that the stage must end with; a test of the
-# stage sets them to see it fail on the figure after its last round
+# Margin, rounds, and the hold slack that the stage must end with; a test of
+# the stage sets them to see it fail on the figure after its last round
+set hold_margin [expr {[info exists ::env(FLOW_HOLD_MARGIN)] ? $::env(FLOW_HOLD_MARGIN) : 5.0}]
 set rounds [expr {[info exists ::env(FLOW_HOLD_ROUNDS)] ? $::env(FLOW_HOLD_ROUNDS) : 3}]
 set hold_floor [expr {[info exists ::env(FLOW_HOLD_FLOOR)] ? $::env(FLOW_HOLD_FLOOR) : 0.0}]
 

@@ -85,7 +85,7 @@ def fast_clock(path, out):
 
 
 def slvt_copies(path, out):
-    """Swap LVT cells to SLVT up to the limit, and one cell past it."""
+    """Swap LVT and RVT cells to SLVT up to the limit, and one cell past it."""
     text = read(path)
     masters = slvt_share.def_masters(path, text)
     cells = [master for master in masters
@@ -98,13 +98,15 @@ def slvt_copies(path, out):
     for index in range(start + 1, len(lines)):
         if lines[index].startswith("END COMPONENTS"):
             break
-        match = re.match(r"^(\s*- \S+ )(\w+_ASAP7_75t_)L(\s.*)$", lines[index])
+        match = re.match(r"^(\s*- \S+ )(\w+_ASAP7_75t_)[LR](\s.*)$", lines[index])
         if match and not slvt_share.PHYSICAL.match(match.group(2)):
             candidates.append(index)
+    if len(candidates) < at_limit + 1 - slvt:
+        fail(f"{path} has {len(candidates)} LVT and RVT cells, too few to reach {at_limit + 1} SLVT")
     for name, target in (("slvt_at_limit", at_limit), ("slvt_over_limit", at_limit + 1)):
         swapped = list(lines)
         for index in candidates[:target - slvt]:
-            swapped[index] = re.sub(r"^(\s*- \S+ \w+_ASAP7_75t_)L(\s)", r"\1SL\2", swapped[index])
+            swapped[index] = re.sub(r"^(\s*- \S+ \w+_ASAP7_75t_)[LR](\s)", r"\1SL\2", swapped[index])
         write(os.path.join(out, f"{name}.def"), "\n".join(swapped), f"{target} SLVT of {len(cells)} cells")
 
 

@@ -79,11 +79,13 @@ CHAIN_BYPASS = $(call BAD_CHECK,chain_bypass) scan-shift CHECK_NETLIST=$(BAD_DIR
 OUT_VALID_RESET = $(call BAD_CHECK,out_valid_reset) reset-four-state RESET_RTL="$(BAD_OUT_RTL)"
 BUS_READY_RESET = $(call BAD_CHECK,bus_ready_reset) reset-four-state RESET_RTL="$(BAD_BUS_RTL)"
 
-# The hold ECO on a copy of the layout, one round and a floor of 30 ps that
-# no layout keeps, must fail on the figure timed after that round
+# The hold ECO on a copy of the layout, one round that buffers every end
+# within 20 ps and a floor of 30 ps that no layout keeps, must fail on the
+# figure timed after that round's buffers
 HOLD_ECO_DIR = $(BAD_DIR)/hold_eco_floor
 HOLD_ECO_FLOOR = mkdir -p $(HOLD_ECO_DIR) && cp $(FLOW_DIR)/7_power.odb $(HOLD_ECO_DIR)/ && \
-	FLOW_OUT=$(HOLD_ECO_DIR) FLOW_SDC=$(FUNC_SDC) FLOW_HOLD_ROUNDS=1 FLOW_HOLD_FLOOR=30 $(PNR) flow/hold_eco.tcl
+	FLOW_OUT=$(HOLD_ECO_DIR) FLOW_SDC=$(FUNC_SDC) FLOW_HOLD_MARGIN=20 FLOW_HOLD_ROUNDS=1 FLOW_HOLD_FLOOR=30 \
+	$(PNR) flow/hold_eco.tcl
 
 own-checks-bad: $(CHECK_DIR)/stage_slack.csv $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_CHAINS) $(FLOW_DIR)/7_power.odb
 	mkdir -p $(BAD_DIR)
