@@ -12,16 +12,21 @@ override.
 Status
 ------
 
-The views are those of release 1.0, commit ``b6af7e5`` (tag ``v1.0``).
-``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit
-(run ``so_release``) built them and gave SIGNOFF PASS under the release bars,
-with every goal of the specification's limits met, the project's own checks
-passing and every view read back. ``signoff/pending`` is empty. The README names
-the same commit and run, and both documents change together. The figures below
-name the run that made them. Runs ``outline_53`` and ``so_outline53`` are the
-same layout, built and signed off from the same scripts before the release, and
-``so_release`` repeated their figures exactly. Figures that rest on the SRAMs'
+The views are those of the layout of release 1.1. ``make signoff`` on that
+layout (run ``so_11``) gave SIGNOFF PASS, with every goal of the
+specification's limits met, the project's own checks passing and every view
+read back. ``signoff/pending`` is empty. The README names the same run, and
+both documents change together. The figures below name the run that made
+them. Run ``power_11`` is ``make final`` with the scripts of this release, and
+the tables that ``make handoff`` wrote from its layout carry the same name. Figures that rest on the SRAMs'
 typical-only timing view or on their assumed 1.5 mW are estimates.
+
+Release 1.0 was commit ``b6af7e5`` (tag ``v1.0``, run ``so_release``), and its
+views differ from these. The RTL, the outline and the pins are the same. The
+layout of release 1.1 uses RVT scan flip-flops, orders the scan chains by clock
+arrival, changes LVT and SLVT cells and clock tree buffers with setup slack to
+spare to RVT, and carries spare cells. The timing figures, the insertion delays
+and the power have all changed, so do not mix the views of the two releases.
 
 Views
 -----
@@ -43,8 +48,8 @@ each) and the log of the read-back (``read_back.log``).
      - abstract with the notched outline, signal pins, supply pins on M9 and
        obstructions over the L-shaped footprint
    * - ``bwl_fir.v``
-     - routed netlist with the scan chains, without supply connections and
-       without fill, decap and tap cells
+     - routed netlist with the scan chains and the spare cells, without supply
+       connections and without fill, decap and tap cells
    * - ``bwl_fir.spef``
      - parasitics of the routed layout, one extraction for both corners,
        because the kit has one set of RC rules
@@ -59,10 +64,11 @@ each) and the log of the read-back (``read_back.log``).
      - timing models in shift mode at the same corners
 
 Each model was written from the routed database and its SPEF, one corner per
-session, from its mode's SDC without the ``set_driving_cell`` lines. Its arcs
-are tables of the slew at the input and the load at the output, so you time the
-instance with your drivers and loads. The read-back found the 200 signal pins
-of the abstract in all four models.
+session, from its mode's SDC without the ``set_driving_cell`` lines. It is
+merged from two versions that differ in their SRAM delays, as described under
+`Port timing`_. Its arcs are tables of the slew at the input and the load at
+the output, so you time the instance with your drivers and loads. The
+read-back found the 200 signal pins of the abstract in all four models.
 
 The block's own constraints count the port budgets from the register nearest
 the mean clock arrival, which procedures of the sign-off command
@@ -75,7 +81,7 @@ one corner per session. The pins are named as in ``bwl_fir.v``, so put the
 instance path in front of them where you time the block inside the chip. The
 reference pins are the same in both modes.
 
-.. list-table:: Reference pins of the port budgets (run ``handoff_11a``)
+.. list-table:: Reference pins of the port budgets (run ``power_11``)
    :header-rows: 1
 
    * - Clock
@@ -84,26 +90,26 @@ reference pins are the same in both modes.
      - Mean arrival (ps)
    * - ``clk``
      - SS
-     - ``u_preadd.pre_sum[392]$_DFF_P_/CLK``
-     - 173.11
+     - ``u_preadd.pre_sum[31]$_DFF_P_/CLK``
+     - 173.89
    * - ``clk``
      - FF
-     - ``g_phase[2].g_tap[9].u_multiplier.pp_sum_q[16]$_DFF_P_/CLK``
-     - 101.21
+     - ``u_preadd.pre_sum[416]$_DFF_P_/CLK``
+     - 102.69
    * - ``hclk``
      - SS
-     - ``u_ahb.u_clk_reset_sync.sync_reset_first$_DFF_P_/CLK``
-     - 114.86
+     - ``g_bank[0].u_bank.coef_shadow[6]$_DFF_P_/CLK``
+     - 142.66
    * - ``hclk``
      - FF
-     - ``g_bank[1].u_bank.coef_shadow[11]$_DFF_P_/CLK``
-     - 66.73
+     - ``g_bank[3].u_bank.coef_shadow[27]$_DFF_P_/CLK``
+     - 77.36
 
 Many registers lie within a fraction of a picosecond of the mean, so the
 choice is sensitive to the extraction. The sign-off command, which extracts
-the layout afresh, chose other registers for ``clk`` at both corners and for
-``hclk`` at FF (run ``so_slack``). On the hand-off SPEF their arrivals lie
-within 0.45 ps of those of the pins above.
+the layout afresh, chose other registers for both clocks at both corners (run
+``so_11``). The mean arrivals that it measured lie within 0.6 ps of those
+above.
 
 The read-back timed the routed netlist with its SPEF twice at each corner,
 once under the block's own SDC and once under the hand-off SDC in a session
@@ -111,7 +117,7 @@ that refused every ``source``. Both gave the same worst slacks to 0.01 ps,
 overall and on the paths from the inputs and to the outputs, and the read-back
 fails on a difference over 0.5 ps. The same session stops at line 27 of the
 block's own ``bwl_fir_func.sdc``, which sources that file. The functional
-figures are these (run ``handoff_11a``).
+figures are these (run ``power_11``).
 
 .. list-table::
    :header-rows: 1
@@ -122,15 +128,15 @@ figures are these (run ``handoff_11a``).
      - Setup slack at the ports (ps)
      - Hold slack at the ports (ps)
    * - SS
-     - +215.35
-     - +28.75
-     - +232.98
-     - +33.18
+     - +50.05
+     - +30.26
+     - +187.31
+     - +35.21
    * - FF
-     - +338.72
-     - +9.29
-     - +338.72
-     - +9.29
+     - +321.66
+     - +10.25
+     - +321.66
+     - +12.11
 
 A model leaves the paths inside the block out of your timing. For flat timing,
 read ``bwl_fir.v`` and ``bwl_fir.spef`` under the instance path. The SRAM has a
@@ -144,7 +150,7 @@ Outline and notch
 
 The block is a 1.5:1 rectangle with its northeast corner removed. The notch
 holds the channel's trigger block. The figures below are those of
-``bwl_fir.lef`` (run ``outline_53``).
+``bwl_fir.lef`` (run ``power_11``), which are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -184,15 +190,14 @@ the notch, and each of the 202 pins (signal and supply) has its label. The
 layout database's die area is a rectangle, so the GDS merge replaces that box
 with the L of the outline. The read-back holds the boundary to the L and fails
 on the bounding box, and the sign-off command's ``drc`` and ``lvs`` checks
-passed on the GDS with the L (run ``so_gds``). The GDS extends to
-109.944 um by 73.239 um (run ``handoff_11a``), because shapes at the row edges
-overhang the outline by up to 0.046 um at the south edge and 0.023 um at the
-north edge.
+passed on the GDS with the L (run ``so_11``). The GDS extends to
+109.944 um by 73.216 um (run ``power_11``), because shapes at the row edges
+overhang the outline by 0.023 um at the south edge and at the north edge.
 
 Pins
 ----
 
-.. list-table:: Pins of ``bwl_fir.lef`` (run ``outline_53``)
+.. list-table:: Pins of ``bwl_fir.lef`` (run ``power_11``)
    :header-rows: 1
    :widths: 18 42 8 12 20
 
@@ -264,7 +269,7 @@ inside. The models carry no on-chip variation, and the routed database gives
 the same figures without derate. The table gives the rising edge at a clock pin
 with zero slew. The model's tables grow with the slew at the pin.
 
-.. list-table:: Clock insertion delay in ps (run ``outline_53``)
+.. list-table:: Clock insertion delay in ps (run ``power_11``)
    :header-rows: 1
 
    * - Clock
@@ -277,50 +282,51 @@ with zero slew. The model's tables grow with the slew at the pin.
      - Routed with 5% OCV, latest
    * - ``clk``
      - SS
-     - 143.0
-     - 169.0
-     - 143.0
-     - 169.0
-     - 135.8
-     - 177.5
+     - 144.8
+     - 186.1
+     - 144.8
+     - 186.1
+     - 137.6
+     - 195.4
    * - ``clk``
      - FF
-     - 85.1
-     - 102.5
-     - 85.1
-     - 102.5
-     - 80.8
-     - 107.7
+     - 86.9
+     - 110.8
+     - 86.9
+     - 110.8
+     - 82.5
+     - 116.3
    * - ``hclk``
      - SS
-     - 95.4
      - 114.5
-     - 95.4
+     - 147.2
      - 114.5
-     - 90.6
-     - 120.2
+     - 147.2
+     - 108.7
+     - 154.6
    * - ``hclk``
      - FF
-     - 55.8
-     - 64.9
-     - 55.8
-     - 64.9
-     - 53.0
-     - 68.2
+     - 63.4
+     - 77.5
+     - 63.4
+     - 77.5
+     - 60.2
+     - 81.4
 
-``clk`` reaches 3,217 registers. ``hclk`` reaches 180 registers and the five
-SRAM clock pins, which lie at 106.2 ps to 114.5 ps at SS and 60.0 ps to 64.8 ps
-at FF without derate. The shift models give the same insertion delays as the
-functional ones.
+``clk`` reaches 3,255 registers and ``hclk`` 188 registers, the spare
+flip-flops included. ``hclk`` also reaches the five SRAM clock pins, which lie
+at 138.3 ps to 147.2 ps at SS and 70.9 ps to 77.5 ps at FF without derate. They
+are later than every ``hclk`` register (138.1 ps at SS and 75.0 ps at FF), so
+they set the latest ``hclk`` figure. The shift models give the same insertion
+delays as the functional ones.
 
 Trigger alignment between channels rests on the latency of 7 ``clk`` cycles,
 which is the same in every instance. The skew between the four instances'
 ``clk`` pins is therefore part of your alignment budget.
 
-The whole sign-off run ``so_outline53`` measured the block's timing as
-follows.
+The whole sign-off run ``so_11`` measured the block's timing as follows.
 
-.. list-table:: Block timing (run ``so_outline53``)
+.. list-table:: Block timing (run ``so_11``)
    :header-rows: 1
 
    * - Mode
@@ -329,23 +335,23 @@ follows.
      - Hold slack (ps)
    * - func
      - SS
-     - +221.0
-     - +28.6
+     - +51.9
+     - +29.9
    * - func
      - FF
-     - +352.4
-     - +8.8
+     - +336.4
+     - +9.4
    * - shift
      - SS
-     - +805.5
-     - +28.6
+     - +773.7
+     - +29.9
    * - shift
      - FF
-     - +873.8
-     - +8.8
+     - +863.9
+     - +9.4
 
-The port registers lie within 8.3 ps of the mean clock arrival (specification
-limit 30 ps, run ``so_outline53``).
+The port registers lie within 19.5 ps of the mean clock arrival (specification
+limit 30 ps, run ``so_11``).
 
 Port timing
 -----------
@@ -353,12 +359,15 @@ Port timing
 The models carry no on-chip variation in their clock-to-output arcs or clock
 tree paths. Apply 5% on-chip variation to each instance
 (``set_timing_derate -early 0.95`` and ``-late 1.05`` on cell delays), as to
-any other cell. The block derates its typical-only SRAMs by 10%, so the models
-were written with the SRAMs' delays scaled by 1.10/1.05, and the arcs through
-an SRAM give the block's late figure once your 1.05 is applied. No earliest
-output arc runs through an SRAM, because a bus register sets the earliest
-``hrdata`` arrival, so that scaling does not make any hold figure optimistic.
-Add nothing by hand for the SRAMs.
+any other cell. The block derates its typical-only SRAMs by 10%, so each model
+was written twice, once with the SRAMs' delays scaled by the ratio of the late
+derates (1.10/1.05) and once by that of the early ones (0.90/0.95). The
+earliest arc of each output is taken from the early version and every other
+arc from the late one. Once your 5% is applied, an arc through an SRAM gives
+the block's own late or early figure, so the earliest ``hrdata`` arrival is not
+optimistic where it runs through an SRAM. The SRAMs' setup and hold tables are
+not scaled, because a cell delay derate leaves them alone. Add nothing by hand
+for the SRAMs.
 
 The table compares the functional models, with that 5% applied, with the routed
 block under its own derates, both at the pins. Setup is the time before the
@@ -370,7 +379,7 @@ the worst of its group. The last column gives the largest difference, model
 less block, of any port of the group at either corner. The read-back fails on
 any difference over 2 ps but the listed paths below.
 
-.. list-table:: Port timing in ps, model beside routed block (run ``handoff_11a``)
+.. list-table:: Port timing in ps, model beside routed block (run ``power_11``)
    :header-rows: 1
    :widths: 20 8 18 10 10 10 10 14
 
@@ -385,147 +394,147 @@ any difference over 2 ps but the listed paths below.
    * - ``adc_*`` (42)
      - ``clk``
      - setup
-     - 41.6
-     - 41.6
-     - 16.9
-     - 16.9
+     - 81.3
+     - 81.3
+     - 32.0
+     - 32.0
      - 0.0
    * - ``adc_*``
      - ``clk``
      - hold
-     - 96.3
-     - 96.3
-     - 65.8
-     - 65.8
+     - 84.7
+     - 84.7
+     - 61.6
+     - 61.6
      - 0.0
    * - ``out_*`` (50)
      - ``clk``
      - clock to output, max
-     - 356.0
-     - 355.7
-     - 192.3
-     - 192.2
-     - +0.2
+     - 403.2
+     - 403.2
+     - 211.0
+     - 211.0
+     - +0.3
    * - ``out_*``
      - ``clk``
      - clock to output, min
-     - 251.3
-     - 251.3
-     - 142.1
-     - 142.2
-     - -0.2
+     - 296.8
+     - 296.9
+     - 161.8
+     - 161.9
+     - -0.3
    * - bus inputs (47)
      - ``hclk``
      - setup
-     - 296.9
-     - 296.9
-     - 177.4
-     - 177.4
-     - +0.5
+     - 457.4
+     - 457.4
+     - 196.4
+     - 196.4
+     - +0.9
    * - bus inputs
      - ``hclk``
      - hold
-     - 58.7
-     - 58.7
-     - 40.1
-     - 40.1
+     - 74.6
+     - 74.6
+     - 45.9
+     - 45.9
      - 0.0
    * - ``hresetn``
      - ``hclk``
      - setup
-     - 384.9
-     - 384.9
-     - 216.7
-     - 216.7
+     - 473.3
+     - 473.3
+     - 233.3
+     - 233.3
      - 0.0
    * - ``hresetn``
      - ``hclk``
      - hold
-     - -28.4
-     - -28.4
-     - 14.3
-     - 14.3
+     - 70.8
+     - 70.8
+     - 40.9
+     - 40.9
      - 0.0
    * - bus outputs (31)
      - ``hclk``
      - clock to output, max
-     - 715.7
-     - 714.8
-     - 501.6
-     - 501.1
+     - 939.8
+     - 939.6
+     - 583.0
+     - 582.8
      - +0.9
    * - bus outputs
      - ``hclk``
      - clock to output, min
-     - 216.7
-     - 216.8
-     - 120.5
-     - 120.5
-     - -0.3 (``hrdata[8]`` aside)
+     - 280.0
+     - 280.1
+     - 141.7
+     - 141.7
+     - -0.4 (``hrdata[8]`` aside)
    * - ``scan_in[6:0]``
      - ``clk``
      - setup
-     - -7.8
-     - -7.8
-     - -14.3
-     - -14.3
+     - 71.6
+     - 71.6
+     - 3.3
+     - 3.3
      - 0.0
    * - ``scan_in[6:0]``
      - ``clk``
      - hold
-     - 98.2
-     - 98.2
-     - 63.5
-     - 63.5
+     - 67.6
+     - 67.6
+     - 59.1
+     - 59.1
      - 0.0
    * - ``scan_in[7]``
      - ``hclk``
      - setup
-     - -1.8
-     - -1.8
-     - -5.6
-     - -5.6
+     - -2.2
+     - -2.2
+     - -10.0
+     - -10.0
      - 0.0
    * - ``scan_in[7]``
      - ``hclk``
      - hold
-     - 50.8
-     - 50.8
-     - 34.9
-     - 34.9
+     - 63.1
+     - 63.1
+     - 44.2
+     - 44.2
      - 0.0
    * - ``scan_out[6:0]``
      - ``clk``
      - clock to output, max
-     - 430.1
-     - 429.8
-     - 225.0
-     - 224.8
-     - +0.3
+     - 493.7
+     - 493.6
+     - 242.9
+     - 242.7
+     - +0.4
    * - ``scan_out[6:0]``
      - ``clk``
      - clock to output, min
-     - 275.2
-     - 275.3
-     - 152.2
-     - 152.2
+     - 356.5
+     - 356.6
+     - 185.6
+     - 185.7
      - -0.2
    * - ``scan_out[7]``
      - ``hclk``
      - clock to output, max
-     - 354.9
-     - 354.7
-     - 183.7
-     - 183.5
+     - 447.6
+     - 447.3
+     - 212.2
+     - 212.2
      - +0.2
    * - ``scan_out[7]``
      - ``hclk``
      - clock to output, min
-     - 289.1
-     - 289.2
-     - 157.4
-     - 157.4
-     - -0.1
+     - 364.9
+     - 365.0
+     - 180.0
+     - 180.1
+     - -0.2
 
 The bus inputs are ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
 ``hwdata`` and ``hready``. The bus outputs are ``hreadyout``, ``hresp`` and
@@ -543,7 +552,7 @@ the read-back lists by name.
      - Model less block
      - Cause and what you do
    * - ``hrdata[8]``, clock to output, min
-     - -6.4 ps at SS, -2.8 ps at FF
+     - -8.9 ps at SS, -3.7 ps at FF
      - The model writer treats the inputs of this bit's read multiplexer that
        carry one signal as switching together, which makes the earliest
        arrival earlier than the routed block's. The error is on the safe side
@@ -555,13 +564,13 @@ the read-back lists by name.
 
 The model writer drops the SDC's maximum delay and hold false path on
 ``rst_n``, and writes setup and hold arcs against both clocks instead (at SS,
-setup -45.3 ps and hold 99.0 ps against ``clk``, setup -30.6 ps and hold
-66.4 ps against ``hclk``). Those arcs do not describe the pin. ``rst_n`` is
+setup -28.4 ps and hold 89.6 ps against ``clk``, setup +4.3 ps and hold
+46.9 ps against ``hclk``). Those arcs do not describe the pin. ``rst_n`` is
 asserted asynchronously and clears the two reset synchronizers, so
 ``bwl_fir_func.sdc`` bounds its path to them by 941 ps with
 ``-ignore_clock_latency`` and checks no hold. Give ``rst_n`` the same exception
 at the top in place of the model's arcs. The block takes the following share of
-the 941 ps after its pin (run ``outline_53``), which leaves at most 844 ps from
+the 941 ps after its pin (run ``power_11``), which leaves at most 813 ps from
 your reset source to the pin.
 
 .. list-table::
@@ -571,11 +580,11 @@ your reset source to the pin.
      - SS (ps)
      - FF (ps)
    * - ``clk`` domain
-     - 96.7
-     - 52.8
+     - 124.6
+     - 58.8
    * - ``hclk`` domain (CLK_RESET)
-     - 66.3
-     - 36.7
+     - 127.2
+     - 60.1
 
 In the shift models, ``test_mode`` routes ``rst_n`` straight into the ``clk``
 domain's reset and CLK_RESET, so they also carry combinational arcs from
@@ -627,28 +636,29 @@ specification assumes. The SRAM figures rest on that assumption and on the
 SRAM's typical-only view, so the SRAM share, the total and the IR drop are
 estimates.
 
-.. list-table:: Power in the workload (run ``so_outline53``)
+.. list-table:: Power in the workload (run ``so_11``)
    :header-rows: 1
 
    * - Part
      - mW
    * - standard cells, internal
-     - 5.34
+     - 4.98
    * - standard cells, switching
-     - 3.53
+     - 3.43
    * - standard cells, leakage
-     - 0.03
+     - 0.01
    * - SRAMs, from their Liberty view (five at 0.80 mW)
      - 4.01
    * - SRAMs, assumed (five at 1.5 mW)
      - 7.50
    * - total
-     - 20.41
+     - 19.93
 
-By group, the clock tree and clock gates take 1.74 mW, the flip-flops 4.58 mW,
-the combinational logic 2.57 mW and the SRAMs 11.51 mW.
+By group, the clock tree and clock gates take 1.64 mW, the flip-flops 4.33 mW,
+the combinational logic 2.45 mW and the SRAMs 11.51 mW. The standard cells
+take 8.42 mW in all.
 
-.. list-table:: Static IR drop at 0.7 V, fed at the M9 pins (run ``so_outline53``)
+.. list-table:: Static IR drop at 0.7 V, fed at the M9 pins (run ``so_11``)
    :header-rows: 1
 
    * - Net
@@ -668,9 +678,18 @@ Each instance has eight chains, so the chip sees 32. Chains 0 to 6 are clocked
 by ``clk`` and chain 7 by ``hclk``. In shift mode, set ``scan_en`` and
 ``test_mode`` to 1, hold ``rst_n`` and ``hresetn`` high, and run both clocks at
 10 ns. ``scan_en`` is buffered inside the block. The flip-flops of the
-synchronizers are not scan flip-flops and belong to no chain.
+synchronizers and the spare flip-flops are not scan flip-flops and belong to no
+chain.
 
-.. list-table:: Chains (``make scan-shift`` on the routed netlist, run ``outline_53``)
+Each chain keeps the flip-flops and ports that scan insertion gave it, but
+after the clock tree is built its flip-flops are ordered again by clock arrival
+at FF, in bands of 1 ps. The flip-flop next to ``scan_in`` has the latest
+arrival and the one next to ``scan_out`` the earliest, so a flip-flop shifts
+into one that is clocked at most 1 ps later. The order follows neither
+placement nor hierarchy and differs from that of release 1.0. Take it from
+``bwl_fir.v`` when you generate patterns.
+
+.. list-table:: Chains (``make scan-shift`` on the routed netlist, run ``power_11``)
    :header-rows: 1
 
    * - Chain
@@ -756,3 +775,151 @@ odd, the south edge of an MX instance carries the ``VDD`` rail, where that of an
 R0 instance carries ``VSS``. Place an R0 origin on a row boundary of ``VSS`` and
 an MX origin on one of ``VDD``. Keep the origin of each instance on your M9
 strap grid and your placement grid.
+
+Spare cells
+-----------
+
+The block carries 46 groups of ten RVT spare cells (``_ASAP7_75t_R``) for a
+logic fix in metal alone. They take 47.6 um², 1.4% of the standard-cell area.
+Every group has one tie cell, and every input of the group but the flip-flop's
+clock is tied to it on the net ``spare_<region>_<nn>_low``. The outputs are
+open. The gates and ties are
+under ``dont_touch`` in the block's database, so no repair step removed or
+resized them. The instances are named ``spare_<region>_<nn>_<kind>``
+(for example ``spare_phase2_1_03_nand2``) and appear in ``bwl_fir.v`` as
+ordinary cells.
+
+.. list-table:: Cells of each group
+   :header-rows: 1
+   :widths: 16 16 10 10 12 36
+
+   * - Kind
+     - Cell
+     - Per group
+     - In all
+     - Area (um²)
+     - Note
+   * - ``tie``
+     - ``TIELOx1``
+     - 1
+     - 46
+     - 2.01
+     - holds the group's inputs low
+   * - ``nand2``
+     - ``NAND2x1``
+     - 1
+     - 46
+     - 4.02
+     -
+   * - ``nor2``
+     - ``NOR2x1``
+     - 1
+     - 46
+     - 4.02
+     -
+   * - ``inv_a``, ``inv_b``
+     - ``INVx2``
+     - 2
+     - 92
+     - 5.37
+     -
+   * - ``aoi22``
+     - ``AOI22xp5``
+     - 1
+     - 46
+     - 4.02
+     -
+   * - ``oai22``
+     - ``OAI22xp5``
+     - 1
+     - 46
+     - 4.02
+     -
+   * - ``mux``
+     - ``AO22x1``
+     - 1
+     - 46
+     - 6.04
+     - a two-input multiplexer with one of the group's inverters on its select
+   * - ``buf``
+     - ``BUFx4``
+     - 1
+     - 46
+     - 4.70
+     -
+   * - ``flop``
+     - ``DFFHQNx1``
+     - 1
+     - 46
+     - 13.41
+     - D tied low, clocked as described below
+   * - all
+     -
+     - 10
+     - 460
+     - 47.62
+     -
+
+Each spare flip-flop takes its ``CLK`` from the nearest clock gate whose enable
+is rarely on, so it is timed as a register and costs almost no clock power. In
+the phase rows and the output column that is a bank's active-coefficient gate
+(``g_bank[i].u_bank.u_active_gate.u_icg``, on ``clk``), and in the bus unit
+the gate of the CTRL register (``u_ahb.u_ctrl_gate.u_icg``, on ``hclk``). The
+38 spare flip-flops on ``clk`` and the 8 on ``hclk`` are counted among the
+registers under `Clocks`_.
+
+The groups are spread where later changes are most likely. Thirty lie along
+the phase rows of the array, eight in the east column at the height of the
+``rnd`` and ``out`` registers, and eight over the AHB registers in the south
+band. Within a region the groups are numbered from west to east and then from
+south to north. The centres below are taken from the routed layout and given
+in the block's own coordinates (orientation R0).
+
+.. list-table:: Groups by region (run ``power_11``)
+   :header-rows: 1
+   :widths: 14 8 30 48
+
+   * - Region
+     - Groups
+     - Place
+     - Group centres (um)
+   * - ``phase0_0``
+     - 6
+     - row of phase 0
+     - x = 14.4, 29.7, 45.1, 60.4, 75.8 and 91.3 at y = 18.6 to 18.8
+   * - ``phase1_0``
+     - 6
+     - row of phase 1
+     - x = 14.2, 29.7, 45.1, 60.4, 75.8 and 91.1 at y = 32.3
+   * - ``phase2_0``
+     - 6
+     - row of phase 2, below the notch
+     - x = 14.2, 29.6, 45.1, 60.5, 75.8 and 91.2 at y = 41.3 to 41.6
+   * - ``phase2_1``
+     - 6
+     - row of phase 2, west of the notch
+     - x = 12.6, 24.2, 35.9, 47.7, 59.2 and 70.8 at y = 49.6 to 49.7
+   * - ``phase3_0``
+     - 6
+     - row of phase 3, west of the notch
+     - x = 12.5, 24.2, 35.9, 47.7, 59.4 and 71.4 at y = 64.3 to 64.4
+   * - ``output``
+     - 8
+     - east column below the notch
+     - x = 101.6 to 101.8 and 107.1 to 107.2 at y = 6.9, 16.9, 26.9 and
+       36.7 to 36.9
+   * - ``bus``
+     - 8
+     - south band, over the AHB registers
+     - x = 37.7, 45.2 to 45.5, 52.8 and 60.0 to 60.4 at y = 7.4 to 7.6 and
+       9.3 to 9.5
+
+A metal-only fix is drawn in the block's own layout. The cells that it needs
+are taken from the nearest group, their inputs are cut from the tie net and
+wired in metal, and a spare flip-flop that must run on another clock has its
+``CLK`` wired again as well. No cell moves and no base layer changes. The block
+then goes through sign-off again, and you receive a new GDS and a new set of
+views with the same outline and pins. Because the block's base layers stay as
+they are, such a fix changes only the chip's metal and via masks. Replace the
+block's views at the top and repeat your timing, DRC and LVS with them. The
+spare cells have not yet been used in a change.
