@@ -12,11 +12,14 @@ override.
 Status
 ------
 
-The views are those of the layout of release 1.1. ``make signoff`` on that
-layout (run ``so_11``) gave SIGNOFF PASS, with every goal of the
-specification's limits met, the project's own checks passing and every view
-read back. ``signoff/pending`` is empty. The README names the same run, and
-both documents change together. The figures below name the run that made
+The views are those of release 1.1, commit ``6ee9b15`` (tag ``v1.1``).
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit
+(run ``so_release11``) built them and gave SIGNOFF PASS under the release bars,
+with every goal of the specification's limits met, the project's own checks
+passing and every view read back. ``signoff/pending`` is empty. The README
+names the same commit and run, and both documents change together. Run
+``so_11`` is the whole sign-off run on the same layout before the release, and
+``so_release11`` repeated its figures exactly. The figures below name the run that made
 them. Run ``power_11`` is ``make final`` with the scripts of this release, and
 the tables that ``make handoff`` wrote from its layout carry the same name. Figures that rest on the SRAMs'
 typical-only timing view or on their assumed 1.5 mW are estimates.

@@ -33,3 +33,4 @@ so_11a,22097 cells at 20 taps,signoff (whole run; power goal failed),0.049,0,0.0
 band_1,22097 cells at 20 taps,final (chains in 1 ps bands; spare flip-flops clocked),0.050,0,0.0103,0,0,3502,,layout_power11.rst
 power_11,22097 cells at 20 taps,final (route repair at 50 ps; clock buffers swapped),0.050,0,0.0103,0,0,3502,24564,layout_power11.rst
 so_11,22097 cells at 20 taps,signoff (whole run),0.052,0,0.0094,0,0,3502,24559,layout_power11.rst
+so_release11,22097 cells at 20 taps,signoff (make signoff --release),0.052,0,0.0094,0,0,3502,24559,signoff_release11.rst

@@ -11,10 +11,12 @@ flat in ASAP7, and the chip places four copies of it.
 
 ![Routed layout](runs/final.png)
 
-The layout of release 1.1 is signed off: `make signoff` on it (run `so_11`)
-gave SIGNOFF PASS, with every goal of the specification's limits and of the
-project's sign-off configuration met, and the project's own checks and the
-read-back of every view passed. `signoff/pending` is empty. The integration notes name the same
+The block is signed off and released as 1.1: `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit `6ee9b15` (tag
+`v1.1`, run `so_release11`) gave SIGNOFF PASS under the release bars, with
+every goal of the specification's limits and of the project's sign-off
+configuration met, and the project's own checks and the read-back of every
+view passed. `signoff/pending` is empty. The integration notes name the same
 commit and run in their status, and both documents change together. Release
 1.0 is commit `b6af7e5` (tag `v1.0`, run `so_release`).
 
@@ -22,27 +24,27 @@ commit and run in their status, and both documents change together. Release
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample clock, setup at SS, 0.63 V, 100 C, 5% OCV | 0.941 ns, slack >= 47 ps | +0.052 ns | so_11 |
-| Hold at SS and FF, both modes | slack >= 0 | +0.009 ns (FF) | so_11 |
-| Worst pipeline stage (stage table) | every stage >= 47 ps | +50.1 ps (`pp`, `csa`, `rnd`) | so_11 |
-| Latency, port to port | fixed, at most 10 cycles | 7 cycles in all 11 runs | so_11 |
-| Throughput | 4 samples a cycle | 4.0 | so_11 |
-| Cells | about 50,000 | 22,097 synthesized, 24,559 placed | so_11 |
-| SLVT share | at most 32% | 0.15% | so_11 |
-| Standard cells' power, workload | at most 8.45 mW | 8.42 mW | so_11 |
-| Standard-cell area | at most 3,517.6 um² (release 1.0) | 3,501.9 um², spares included | so_11 |
+| Sample clock, setup at SS, 0.63 V, 100 C, 5% OCV | 0.941 ns, slack >= 47 ps | +0.052 ns | so_release11 |
+| Hold at SS and FF, both modes | slack >= 0 | +0.009 ns (FF) | so_release11 |
+| Worst pipeline stage (stage table) | every stage >= 47 ps | +50.1 ps (`pp`, `csa`, `rnd`) | so_release11 |
+| Latency, port to port | fixed, at most 10 cycles | 7 cycles in all 11 runs | so_release11 |
+| Throughput | 4 samples a cycle | 4.0 | so_release11 |
+| Cells | about 50,000 | 22,097 synthesized, 24,559 placed | so_release11 |
+| SLVT share | at most 32% | 0.15% | so_release11 |
+| Standard cells' power, workload | at most 8.45 mW | 8.42 mW | so_release11 |
+| Standard-cell area | at most 3,517.6 um² (release 1.0) | 3,501.9 um², spares included | so_release11 |
 | Hold buffers | at most 700, at most 340 before scan inputs | 409, 126 before scan inputs | power_11 |
 | Spare cells | 1% to 2% of the cell area | 46 groups of 10, 1.4% | power_11 |
-| Static IR drop, block's share | at most 1% of the 3% budget | 0.60% (VDD) | so_11 |
-| Power, workload | none | 19.93 mW: SRAMs 11.51 mW, standard cells 8.42 mW | so_11 |
-| Outline | 1.5:1, notch 30% x 40% at the northeast | 109.944 x 73.170 um (8,044.6 um²), notch 32.994 x 29.430 um | so_11 |
+| Static IR drop, block's share | at most 1% of the 3% budget | 0.60% (VDD) | so_release11 |
+| Power, workload | none | 19.93 mW: SRAMs 11.51 mW, standard cells 8.42 mW | so_release11 |
+| Outline | 1.5:1, notch 30% x 40% at the northeast | 109.944 x 73.170 um (8,044.6 um²), notch 32.994 x 29.430 um | so_release11 |
 | Utilization of the notched core at the start | 53% | 52.99% | power_11, `make ci` |
-| Port registers from the mean clock arrival | within 30 ps | 19.5 ps | so_11 |
-| DRC, LVS, routing | clean | 0 markers, 0 router violations | so_11 |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 30 of 30 and 19 of 20 | so_11 |
+| Port registers from the mean clock arrival | within 30 ps | 19.5 ps | so_release11 |
+| DRC, LVS, routing | clean | 0 markers, 0 router violations | so_release11 |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 30 of 30 and 19 of 20 | so_release11 |
 
-The table comes from run `so_11`, the sign-off command's figures and the
-project's own checks, and from run `power_11` (`make final`, `make
+The table comes from run `so_release11`, the sign-off command's figures and
+the project's own checks, and from run `power_11` (`make final`, `make
 hold-buffers` and the floorplan check) on the same layout. The power comes
 from the sign-off power check on the workload run. The SRAMs' 11.51 mW are the
 specification's assumed 1.5 mW each (7.50 mW), which the sign-off
@@ -64,8 +66,9 @@ as `doc/design_review.rst` lists.
 
 ## Release 1.1
 
-Release 1.1 is signed off in run `so_11` (`runs/layout_power11.rst`). The
-RTL is that of release 1.0.
+Release 1.1 is commit `6ee9b15`, tagged `v1.1`. Its sign-off run is
+`so_release11` (`runs/signoff_release11.rst`), and `runs/layout_power11.rst`
+records the layout work. The RTL is that of release 1.0.
 
 - Changed: the layout gives the setup slack above the specification's 47 ps
   margin back as power. The scan flip-flops and every cell and clock buffer
