@@ -63,3 +63,6 @@ floorplan place cts route final views signoff handoff:
 endif
 
 -include scripts/checks.mk
+
+# Change request 1 on the routed database of release 1.1
+-include eco/eco.mk
