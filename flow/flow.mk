@@ -86,9 +86,17 @@ $(FLOW_DIR)/7_power.odb: flow/power_swap.tcl $(FLOW_INPUTS) $(FLOW_DIR)/7_route.
 $(FLOW_DIR)/7_eco.odb: flow/hold_eco.tcl $(FLOW_INPUTS) $(FLOW_DIR)/7_power.odb
 	$(call run_stage,flow/hold_eco.tcl,7_eco)
 
-# Final database, netlist and parasitics, then the GDS
+# Final database, netlist and parasitics, then the GDS. FLOW_FINAL_GIVEN
+# names a layout that another stage wrote, such as an ECO's, whose views
+# and checks are then made here.
+ifeq ($(FLOW_FINAL_GIVEN),)
 $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(FINAL_DIR)/bwl_fir.def &: flow/final.tcl $(FLOW_INPUTS) $(FLOW_DIR)/7_eco.odb
 	$(call run_stage,flow/final.tcl,8_final)
+else
+$(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(FINAL_DIR)/bwl_fir.def:
+	@echo "flow: $@ is missing; the layout in $(FLOW_DIR) is written by another stage" >&2
+	@exit 1
+endif
 
 $(FINAL_DIR)/bwl_fir.gds: flow/merge_gds.py $(FINAL_DIR)/bwl_fir.def $(FINAL_DIR)/bwl_fir_outline.json
 	$(PYTHON_EXE) flow/merge_gds.py --platform $(PLATFORM_DIR) --def $(FINAL_DIR)/bwl_fir.def \
