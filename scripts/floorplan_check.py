@@ -211,7 +211,7 @@ def trace_chains(layout):
         nets = inst["nets"]
         if "SI" in nets:
             by_si.setdefault(nets["SI"], []).append(inst)
-        if "A" in nets and "Y" in nets:
+        if "A" in nets and "Y" in nets and inst["master"].startswith(("BUF", "HB", "INV")):
             by_input.setdefault(nets["A"], []).append(inst)
     chains = {}
     problems = []
@@ -222,17 +222,24 @@ def trace_chains(layout):
         chain = []
         seen = set()
         while True:
-            loads = by_si.get(net, [])
+            # Look through buffer and inverter trees, which repairs put on a flip-flop's
+            # output, for the next scan input
+            loads = []
+            reached = {net}
+            frontier = [net]
+            while frontier:
+                step = frontier.pop()
+                loads += by_si.get(step, [])
+                for buffer in by_input.get(step, []):
+                    if buffer["nets"]["Y"] not in reached:
+                        reached.add(buffer["nets"]["Y"])
+                        frontier.append(buffer["nets"]["Y"])
             if len(loads) > 1:
                 problems.append(f"chain {index} forks at net {net}")
                 break
             if not loads:
-                buffers = by_input.get(net, [])
-                if any(inst["nets"]["Y"] == out_net for inst in buffers) or net == out_net:
+                if out_net in reached:
                     break
-                if not chain and len(buffers) == 1:
-                    net = buffers[0]["nets"]["Y"]
-                    continue
                 problems.append(f"chain {index} stops at net {net}, short of scan_out[{index}]")
                 break
             inst = loads[0]
@@ -275,7 +282,7 @@ def check_scan(layout, report):
                  f"chains 0 to 6 hold {lengths}, chain 7 holds {len(chains.get(SAMPLE_CHAINS, []))}")
 
 
-def check_spares(layout, report):
+def check_spares(layout, report, allowed_regions):
     groups = {}
     spare_area = 0.0
     cell_area = 0.0
@@ -306,14 +313,32 @@ def check_spares(layout, report):
     report.check("spare groups complete", groups and not incomplete,
                  f"{len(groups)} groups of {len(SPARE_KINDS)} cells" +
                  (f", incomplete: {', '.join(incomplete[:3])}" if incomplete else ""))
-    driving = [plain(inst["name"]) for members in groups.values() for kind, inst in members.items()
-               if kind != "tie" and ("Y" in inst["nets"] or "QN" in inst["nets"])]
-    floating = [plain(inst["name"]) for (region, index), members in groups.items()
-                for kind, inst in members.items()
-                if "A" in inst["nets"] and plain(inst["nets"]["A"]) != f"spare_{region}_{index}_low"]
-    report.check("spare outputs open and inputs tied", not driving and not floating,
-                 f"{len(driving)} spares drive a net, {len(floating)} have an input off their tie" +
-                 (f", such as {(driving + floating)[0]}" if driving or floating else ""))
+    # A spare is used once its output drives a net or its input leaves the tie
+    used = {}
+    unused = {}
+    for (region, index), members in sorted(groups.items()):
+        tie_net = f"spare_{region}_{index}_low"
+        name = "array" if region.startswith("phase") else region
+        for kind, inst in sorted(members.items()):
+            if kind == "tie":
+                continue
+            if "Y" in inst["nets"] or "QN" in inst["nets"] or inst["nets"].get("A", tie_net) != tie_net:
+                used.setdefault((name, inst["master"]), []).append(plain(inst["name"]))
+            else:
+                unused[(name, inst["master"])] = unused.get((name, inst["master"]), 0) + 1
+    for name in ("array", "output", "bus"):
+        print(f"floorplan_check: spares in the {name}, used: " +
+              (", ".join(f"{len(names)} {master}" for (region, master), names in sorted(used.items())
+                         if region == name) or "none") +
+              "; free: " + ", ".join(f"{count} {master}" for (region, master), count in sorted(unused.items())
+                                      if region == name))
+    free = sum(unused.values())
+    used_count = sum(len(names) for names in used.values())
+    outside = [names[0] for (name, _), names in sorted(used.items()) if name not in allowed_regions]
+    report.check("spares used", not outside,
+                 f"{used_count} used, {free} free, used ones allowed in " +
+                 (", ".join(allowed_regions) or "no region") +
+                 (f", such as {outside[0]} outside them" if outside else ""))
     share = spare_area / cell_area if cell_area else 0.0
     low, high = SPARE_SHARE
     report.check("spare area", low <= share <= high,
@@ -346,6 +371,8 @@ def main():
     parser.add_argument("placed", help="JSON of the placed stage, written by the flow's dump stage")
     parser.add_argument("--start", required=True,
                         help="JSON of the stage after the scan swap, for the starting utilization")
+    parser.add_argument("--spares-used-in", nargs="*", default=[], metavar="REGION",
+                        help="regions (array, output, bus) whose spares a change may use")
     arguments = parser.parse_args()
 
     start = load(arguments.start)
@@ -359,7 +386,7 @@ def main():
     check_macros(placed, report)
     check_layers(placed, report)
     check_scan(placed, report)
-    check_spares(placed, report)
+    check_spares(placed, report, arguments.spares_used_in)
     print(f"floorplan_check: {'FAIL, ' + str(report.failures) + ' rules broken' if report.failures else 'pass'}")
     return 1 if report.failures else 0
 
