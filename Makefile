@@ -35,22 +35,29 @@ mutants:
 function-checks:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/so_function
 
-# Checks on every landing, the layout through global placement included
-ci: tools-present function-checks equiv-synth early-synth ci-flow
+# Checks on every landing, the layout through global placement included,
+# and the testbench, coverage and mutants of the ECO's patched copy
+ci: tools-present function-checks eco-function-checks equiv-synth early-synth ci-flow
 
 # Layout stages, filled in by flow/flow.mk
 -include flow/flow.mk
 
-# Whole sign-off from the netlist to GDS: the sign-off command, then the project's own checks
-# and the read-back of the hand-off views. These run even when the command fails, so every
-# miss is reported in one pass. SIGNOFF_FLAGS=--release applies the release bars.
+# Whole sign-off from the netlist to GDS of release 1.1 and of its ECO: for
+# each, the sign-off command, the project's own checks and the read-back of
+# the hand-off views, and for the ECO the equivalence proofs, both
+# testbenches on both netlists and the mask comparison. These run even when
+# one fails, so every miss is reported in one pass. SIGNOFF_FLAGS=--release
+# applies the release bars.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-signoff: final views
+signoff: final views eco-copy eco-synth eco eco-views
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bwl_fir || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff-views || status=1; \
+	$(MAKE) release-def || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bwl_fir_eco1 || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # Views for chip integration, each read back once (flow/views.mk)

@@ -108,3 +108,37 @@ eco-own-checks: $(ECO_LAYOUT) $(ECO_DIR)/design.json
 		$(ECO_FLOW)/8_final.json
 	python3 scripts/floorplan_check.py --start $(FLOW_DIR)/3_scan.json $(ECO_FLOW)/8_final.json \
 		--spares-used-in output | tee $(ECO_DIR)/checks/floorplan.log
+
+# Release 1.1's final DEF must stay that of its release run, whose checksum
+# is kept beside the run record
+RELEASE_DEF_SUM = runs/release11_def.md5
+
+.PHONY: release-def eco-checks eco-checks-bad
+
+release-def: $(FINAL_DIR)/bwl_fir.def
+	@expected=$$(cut -d' ' -f1 $(RELEASE_DEF_SUM)); actual=$$(md5sum < $< | cut -d' ' -f1); \
+	if [ "$$expected" = "$$actual" ]; then \
+		echo "release-def: PASS: $< is release 1.1's final DEF byte for byte (md5 $$actual)"; \
+	else \
+		echo "release-def: FAIL: $< has md5 $$actual, release 1.1's final DEF has $$expected"; exit 1; \
+	fi
+
+# Every check of the ECO beside the sign-off command
+eco-checks:
+	status=0; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-handoff || status=1; \
+	$(MAKE) eco-equiv || status=1; \
+	$(MAKE) eco-equiv-release || status=1; \
+	$(MAKE) eco-bench-cross || status=1; \
+	$(MAKE) eco-masks || status=1; \
+	exit $$status
+
+# The ECO's checks of the project's own on broken inputs: the DEF check on
+# the ECO's DEF, and the mask comparison on broken copies of its GDS
+eco-checks-bad: BAD_DIR = $(ECO_DIR)/checks/bad
+eco-checks-bad: $(ECO_FINAL)/bwl_fir.def
+	mkdir -p $(BAD_DIR)
+	$(call expect_failure,release_def,$(MAKE) --no-print-directory release-def FINAL_DIR=$(ECO_FINAL),release-def: FAIL: .* has md5)
+	$(MAKE) eco-masks-bad
+	@echo "eco-checks-bad: PASS: every check of the ECO failed on its broken input"
