@@ -9,8 +9,10 @@ The cell counts, densities and slacks in those failing cases are estimates from
 cell tables, not runs. Rows P-1 to P-3 were found in runs. Rows RR-1 to RR-9
 come from a reading of the signed-off design against the outline limit and the
 needs of chip integration, and RR-10 to RR-13 from a reading of release 1.0's
-hand-off set and hold ECO. Each was then shown by the run or table named in
-its last column.
+hand-off set and hold ECO. Rows E-1 to E-4 come from a review of the plan of
+the symmetric clamp (release 1.2), and T-1 from a reading of release 1.1's
+documents against a fresh clone. Each was then shown by the run or table named
+in its last column.
 
 A testbench run is named by the plusargs with which the bench starts it. All
 eleven runs, ``reset_edges`` included, pass on the RTL and, in gate simulation,
@@ -367,6 +369,75 @@ outline.
      - the ``hold_eco_floor`` case of ``make own-checks-bad``, which runs the
        stage on a copy of the layout with one round and a floor of 30 ps and
        must fail on the figure timed after that round
+   * - E-1
+     - The sign-off command reads every path of a design JSON from the
+       project's root, and the testbench opens ``tests/cases/...`` from there.
+       A patched copy whose JSON still names ``rtl/...`` runs release 1.1's
+       RTL and testbench, so ``bench`` passes on 1.1 and ``rtl`` fails on
+       ``out_data[0]``, ``[12]``, ``[24]`` and ``[36]``. With the JSON fixed
+       alone, the patched design reads 1.1's expected 12'h800 and fails its
+       own testbench.
+     - high
+     - The copy's JSON names the copy's files (``build/eco1/...``), the
+       patched testbench reads its cases from ``build/eco1/tests/cases``,
+       which the patched model writes, and ``files.synth`` of the ECO's
+       configuration is a synthesis of the patched copy.
+     - ``signoff run signoff/bwl_fir_eco1.toml --only
+       lock,design,bench,coverage,mutants`` in ``make ci``; ``make
+       eco-bench-cross``, where release 1.1's testbench fails on the ECO's
+       netlist (a 12'h801 where its file has 12'h800) and the patched
+       testbench fails on release 1.1's netlist (12'h800 where 12'h801 is
+       expected), and each passes on its own netlist; ``equiv`` and ``rtl`` of
+       the ECO's sign-off run ``so_eco1_rec``
+   * - E-2
+     - Every spare gate and tie net is under ``dont_touch`` in release 1.1's
+       database, so the first disconnection from a tie net stops the ECO stage
+       with a database error.
+     - medium
+     - The ECO stage clears ``dont_touch`` on each spare and tie net just
+       before it moves a pin, and sets it again on every spare cell, tie cell
+       and tie net of the output groups once the change is made.
+     - the ECO stage's log (``tools/logs/eco_saturation.txt``), the
+       ``frozen`` check of ``so_eco1_rec`` (no cell added, removed, moved or
+       resized) and the floorplan check on the ECO's layout, which counts 50
+       spares used, all in the output stage, and 364 free
+   * - E-3
+     - The eight output-stage groups hold eight NOR2 in all, while a 10-bit
+       zero detect needs five NOR gates a phase at its first level. Borrowing
+       a phase-row group 17 um away, or an AOI22 first level, was estimated at
+       184 to 202 ps on a path with 183 ps to give at the 47 ps margin.
+     - medium
+     - At most five levels and 183 ps on the ``rnd`` to ``out`` path, each
+       phase from its own row of output groups, AOI22, OAI22 and AO22 as
+       NAND2, AND2 or OR2, and timing of the reconnected database before
+       routing. The first level is built from the complements that the
+       ``rnd`` flip-flops' QN give, so NAND2 takes the place of NOR2. The
+       first try, with fixed bit pairs, cost 217.6 ps on phase 0 before
+       routing, because one QN there also drove a 44 um scan wire. Moving the
+       two loads beyond 20 um behind spare buffers brought it to 170.7 ps.
+     - the ECO stage, which fails above 183 ps or five levels (four levels,
+       167.6 ps on phase 0 after routing, run ``eco_12``), the stage table on
+       the ECO's layout (every row at least 47 ps, worst 47.9 ps) and the
+       setup slack of ``so_eco1_rec`` (+51.9 ps)
+   * - E-4
+     - A power goal of 8.50 mW lets a 1.2 block at 8.47 mW pass, although it
+       misses the 8.45 mW that release 1.1 was signed off against. The change
+       makes about 48 tied cells switch and lengthens the result nets,
+       estimated at 0.02 mW against 0.03 mW of headroom.
+     - medium
+     - The ECO's configuration keeps the 8.45 mW goal from the shared file.
+     - ``goals`` of ``so_eco1_rec``: standard cells 8.434 mW against 8.422 mW
+       in release 1.1
+   * - T-1
+     - The README, the integration notes and the run records named tags
+       ``v1.0`` and ``v1.1``, but a fresh clone holds no tags. A reader who
+       checks out ``v1.1`` as the README said gets an error, and cannot tell
+       the release from the notes alone.
+     - low
+     - Every release is named by its commit and sign-off run, in a table of
+       releases in the README, and no document names a tag.
+     - the README's table of releases, and a search of the documents for tag
+       names
 
 Mutants that survive
 --------------------

@@ -12,24 +12,30 @@ override.
 Status
 ------
 
-The views are those of release 1.1, commit ``6ee9b15`` (tag ``v1.1``).
-``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit
-(run ``so_release11``) built them and gave SIGNOFF PASS under the release bars,
-with every goal of the specification's limits met, the project's own checks
-passing and every view read back. ``signoff/pending`` is empty. The README
-names the same commit and run, and both documents change together. Run
-``so_11`` is the whole sign-off run on the same layout before the release, and
-``so_release11`` repeated its figures exactly. The figures below name the run that made
-them. Run ``power_11`` is ``make final`` with the scripts of this release, and
-the tables that ``make handoff`` wrote from its layout carry the same name. Figures that rest on the SRAMs'
-typical-only timing view or on their assumed 1.5 mW are estimates.
+Release 1.2 is release 1.1 with one metal-only change: every output sample is
+clamped to -2047 .. 2047 (section `Release 1.2`_). Its views are written by
+``make eco-handoff`` into ``build/eco1/handoff/`` from the ECO's layout (run
+``eco_12``), and the ECO's whole sign-off run ``so_eco1_rec`` gave SIGNOFF
+PASS with every goal met, the project's own checks passing and every view read
+back. ``signoff/pending`` is empty. The README names the same runs, and both
+documents change together.
 
-Release 1.0 was commit ``b6af7e5`` (tag ``v1.0``, run ``so_release``), and its
-views differ from these. The RTL, the outline and the pins are the same. The
+The sections below describe the views of release 1.1, commit ``6ee9b15``,
+built by ``make handoff`` and signed off in run ``so_release11``, and they hold
+for release 1.2 as well, apart from the differences listed under `Release
+1.2`_. Run ``so_11`` is the whole sign-off run on release 1.1's layout before
+its release, and ``so_release11`` repeated its figures exactly. The figures
+below name the run that made them. Run ``power_11`` is ``make final`` with the
+scripts of release 1.1, and the tables that ``make handoff`` wrote from its
+layout carry the same name. Figures that rest on the SRAMs' typical-only
+timing view or on their assumed 1.5 mW are estimates.
+
+Release 1.0 was commit ``b6af7e5`` (run ``so_release``), and its views differ
+from those of release 1.1. The RTL, the outline and the pins are the same. The
 layout of release 1.1 uses RVT scan flip-flops, orders the scan chains by clock
 arrival, changes LVT and SLVT cells and clock tree buffers with setup slack to
 spare to RVT, and carries spare cells. The timing figures, the insertion delays
-and the power have all changed, so do not mix the views of the two releases.
+and the power have all changed, so do not mix the views of the releases.
 
 Views
 -----
@@ -924,5 +930,144 @@ wired in metal, and a spare flip-flop that must run on another clock has its
 then goes through sign-off again, and you receive a new GDS and a new set of
 views with the same outline and pins. Because the block's base layers stay as
 they are, such a fix changes only the chip's metal and via masks. Replace the
-block's views at the top and repeat your timing, DRC and LVS with them. The
-spare cells have not yet been used in a change.
+block's views at the top and repeat your timing, DRC and LVS with them.
+Release 1.2 is the first such fix (section `Release 1.2`_).
+
+Release 1.2
+-----------
+
+Release 1.2 clamps every sample on ``out_data`` to -2047 .. 2047, so that the
+trigger block can negate any sample in 12 bits. A result that release 1.1
+gives as -2048 (12'h800) is given as -2047 (12'h801), and nothing else
+changes at the ports: the names, widths, sides and shapes of the pins, the
+latency of 7 cycles, ``out_valid``, ``out_marker`` and the register map are
+those of release 1.1. *Bandwidth-limit filter interface*, section "Output
+range", gives the values. If the trigger block clamps -2048 itself, you can
+leave that in, and it will never see the code.
+
+The change was made in metal on release 1.1's routed database (run
+``eco_12``, ``make eco``). No cell was added, removed, moved or resized, and
+the clock tree, the pins, the outline, M8, M9, V7 and V8 are those of release
+1.1, as the ECO's sign-off run ``so_eco1_rec`` checked against release 1.1's
+DEF. It rerouted 107 of the block's 28,327 signal nets.
+
+Masks
+~~~~~
+
+The project's mask comparison (``make eco-masks``) compared the two GDS files
+layer by layer, flattened to the block's top cell. A changed shape is one that
+is drawn on a layer in one file and not in the other with the same outline.
+Only these layers differ, so only the chip's masks for them change:
+
+.. list-table:: Layers that differ between releases 1.1 and 1.2 (run ``eco_12``)
+   :header-rows: 1
+
+   * - Layer
+     - GDS layer
+     - Changed shapes
+   * - M1
+     - 19/0
+     - 296
+   * - V1
+     - 21/0
+     - 296
+   * - M2
+     - 20/0
+     - 1,202
+   * - V2
+     - 25/0
+     - 393
+   * - M3
+     - 30/0
+     - 922
+   * - V3
+     - 35/0
+     - 179
+   * - M4
+     - 40/0
+     - 388
+   * - V4
+     - 45/0
+     - 68
+   * - M5
+     - 50/0
+     - 135
+   * - V5
+     - 55/0
+     - 12
+   * - M6
+     - 60/0
+     - 21
+   * - V6
+     - 65/0
+     - 2
+   * - M7
+     - 70/0
+     - 3
+
+Every layer below M1 (wells, fins, gate, active, implants, threshold
+voltage layers, local interconnect and V0), V7, M8, V8, M9, every pin and
+label layer and the boundary 235/0 are the same, and so are the master,
+orientation and place of all 56,390 instances of the top cell.
+
+Spare cells used and left
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each phase takes its clamp from the two output groups at its height (groups
+00 and 01 for phase 0, 02 and 03 for phase 1, 04 and 05 for phase 2, 06 and
+07 for phase 3). The eight output groups gave 48 gates to the clamp and two
+buffers to scan inputs whose wires left the ``rnd`` flip-flops of phases 0
+and 2 for another phase.
+
+.. list-table:: Spare cells after release 1.2 (run ``eco_12``, floorplan check)
+   :header-rows: 1
+
+   * - Region
+     - Used
+     - Free
+   * - output stage
+     - 8 each of ``NAND2x1``, ``NOR2x1``, ``AOI22xp5``, ``OAI22xp5``,
+       ``AO22x1`` and ``INVx2``, and 2 ``BUFx4``
+     - 8 ``INVx2``, 6 ``BUFx4``, 8 ``DFFHQNx1``
+   * - phase rows of the array
+     - none
+     - 30 groups of nine cells
+   * - bus unit
+     - none
+     - 8 groups of nine cells
+
+The used spares, their ties and tie nets are under ``dont_touch`` again. A
+later change at the outputs has few gates left there and will draw on the
+array's groups, 8 to 15 um west of the output column.
+
+Views that differ
+~~~~~~~~~~~~~~~~~
+
+``make eco-handoff`` writes the views of release 1.2 into
+``build/eco1/handoff/`` and reads each back as for release 1.1, and the
+abstract and the four models are committed under ``views/eco1/``.
+
+.. list-table:: Views of release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - ``bwl_fir.lef``
+     - the same, byte for byte
+   * - ``bwl_fir.gds``
+     - M1 to M7 and V1 to V6 differ, as above
+   * - ``bwl_fir.v``
+     - the spare cells' connections and 50 new nets (``eco_clamp_*``)
+   * - ``bwl_fir.spef``
+     - the rerouted nets, and coupling on their neighbours
+   * - SDC of each mode and corner
+     - the same constraints; the mean clock arrival moved by 0.01 ps, so the
+       reference register of the sample clock is another one
+   * - Liberty of both modes at SS and FF
+     - clock to output of ``out_data`` within 1.6 ps of release 1.1 (the most
+       on ``out_data[2]``), ``scan_in[6]`` setup within 1.2 ps, the latest
+       ``clk`` insertion 0.2 ps later, every other arc within 0.1 ps
+
+Use the views of one release together, and do not mix them with those of
+release 1.1. Because the LEF, the outline and the pins are the same, the
+chip's floorplan and routing to the block stay as they are.

@@ -79,7 +79,8 @@ Ports are listed in the order of the module header.
      - ``clk``
      - east
      - 0
-     - y[4m+p] in bits 12p+11:12p, two's complement
+     - y[4m+p] in bits 12p+11:12p, two's complement, -2047 to 2047
+       (release 1.1: -2048 to 2047, section "Output range")
    * - ``out_valid``
      - out
      - 1
@@ -209,6 +210,36 @@ receiver samples it at edge E+7. ``out_valid`` is high for one cycle per valid
 input word. While it is low, ``out_data`` and ``out_marker`` keep the values of
 the last valid word (zero after a reset). After a reset the history is zero, so
 the first words are filtered as if they were preceded by zero samples.
+
+Output range
+~~~~~~~~~~~~
+
+From release 1.2 every sample on ``out_data`` lies in -2047 .. 2047, so its
+negation fits in 12 bits. A result that release 1.1 gives as -2048 (12'h800),
+by saturation or by rounding, is given as -2047 (12'h801) in release 1.2.
+Every other sample value, the latency, ``out_valid``, ``out_marker`` and the
+hold of ``out_data`` while ``out_valid`` is low are the same in both releases.
+The reference model of release 1.2 (``model/bwl_fir_model.py`` as patched by
+``eco/2_bench.patch``) gives the clamped values.
+
+.. list-table:: Results near the negative limit
+   :header-rows: 1
+
+   * - Rounded sum
+     - Release 1.1
+     - Release 1.2
+   * - -2049 or less
+     - 12'h800 (-2048)
+     - 12'h801 (-2047)
+   * - -2048
+     - 12'h800 (-2048)
+     - 12'h801 (-2047)
+   * - -2047
+     - 12'h801 (-2047)
+     - 12'h801 (-2047)
+   * - -2046
+     - 12'h802 (-2046)
+     - 12'h802 (-2046)
 
 Words around ``rst_n``
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -69,7 +69,8 @@ share it (see *FPGA Polyphase Filter Bank Study & Implementation*, section
    * - round11
      - drop 11 LSBs, round to nearest, ties away from zero
    * - sat12
-     - clamp to -2048 .. 2047
+     - clamp to -2047 .. 2047 from release 1.2, and to -2048 .. 2047 in
+       releases 1.0 and 1.1 (section "Symmetric clamp")
 
 No product exceeds 2\ :sup:`23` in magnitude, so the sum cannot overflow SW
 bits. round11 is defined on the exact sum s as
@@ -871,6 +872,141 @@ The first frozen outline, 110.484 um by 73.710 um (8,143.8 um²), was sized for
 52.5% and started at 52.4%. It was replaced by the present one, sized for 53%,
 once the outline joined the limits.
 
+Symmetric clamp
+---------------
+
+Release 1.2 clamps every result to -2047 .. 2047. The chip's trigger block
+takes a sample's magnitude by negating it in 12 bits, and -2048 has no
+positive twin there, so a negative full-scale peak would wrap and a magnitude
+trigger would miss it. Every result that release 1.1 gives as -2048 (12'h800),
+whether saturation or rounding reaches it, is given as -2047 (12'h801) in
+release 1.2. No other value changes, and the latency of 7 cycles, the
+throughput, ``out_valid``, ``out_marker``, the hold of ``out_data`` while
+``out_valid`` is low, the register map and response switching are those of
+release 1.1.
+
+The change is made in metal alone on release 1.1's routed database, so the
+masks below M1 are kept. ``rtl/``, ``tb/``, ``tests/cases/`` and
+``design.json`` stay those of release 1.1, and ``eco/`` holds the RTL and
+testbench changes as patches, which ``make eco-copy`` applies to a copy in
+``build/eco1/``.
+
+Logic
+~~~~~
+
+Bit 0 of each phase's ``out`` register takes
+
+.. code-block:: text
+
+   out_next[12p] = r[0] | (r[11] & ~|r[10:1])
+
+where r is that phase's ``rnd`` result. The term is 1 only for 12'h800, which
+it turns into 12'h801, and every other value passes unchanged. The ``out``
+register keeps its synchronous clear.
+
+In the layout the ``out`` register's D comes from a two-input NOR of the
+reset and the complement of r[0], which the ``rnd`` flip-flop's QN gives. The
+ECO builds the complement of the new bit 0 from the QN outputs of bits 0 to 11
+and puts it on that NOR's input in place of the complement of r[0].
+
+.. list-table:: Clamp logic of one phase, from the ``rnd`` flip-flops' QN outputs
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Function
+   * - 1
+     - 2 ``NAND2x1``, 2 ``OAI22xp5`` and 1 ``AOI22xp5``
+     - OR of five pairs of bits 1 to 10, as NAND of their complements
+   * - 2
+     - 2 ``NOR2x1``, 1 ``AO22x1``
+     - zero flag of each group's two pairs, and the fifth pair's OR with the
+       complement of bit 11
+   * - 3
+     - 1 ``AO22x1``, 2 ``INVx2``
+     - zero flag of eight bits, bit 11 set with the fifth pair clear, and r[0]
+   * - 4
+     - 1 ``AOI22xp5``
+     - complement of the new bit 0, into the reset NOR
+
+The spare groups' ties hold inputs low. An ``AOI22`` or ``OAI22`` with one
+input of each pair on the tie works as a NAND2, an ``AO22`` with both inputs
+of one pair on the tie as an AND2, and an ``AO22`` whose pairs each have both
+inputs on one net as an OR2. The last ``AOI22`` takes r[0] on both inputs of
+its second pair. Bits 1 to 10 are alike in the zero flag, so the ECO gives the
+four whose flip-flops lie nearest the east group of the row to that group's
+gates.
+
+Place in the pipeline and budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The logic sits on the path from the ``rnd`` flip-flops to the ``out``
+flip-flops, which are both clocked by ``clk``, so the latency does not change.
+No other stage is touched. The budget of the change is 183 ps on that path,
+derate included: the ``out`` registers' 230.5 ps of setup slack in release
+1.1 less the 47 ps margin. That slack belongs to the path from the reset
+synchronizer, which ends at the same flip-flops. The path from ``rnd`` had
+692 to 729 ps of slack, so the budget is the smaller and safer figure. The
+change may take at most five levels of gates on this path.
+
+A scan chain that hops from one phase to another puts up to 44 um of wire on
+an ``rnd`` flip-flop's QN, which would slow the first level. The ECO therefore
+moves each load on these outputs that lies more than 20 um away behind a spare
+``BUFx4`` of the phase's row (two loads in all, both scan inputs). This adds a
+buffer on two shift paths and changes no function.
+
+Spare cells taken
+~~~~~~~~~~~~~~~~~
+
+Each phase uses the two spare groups of the output-stage row at its height,
+west and east. The groups are found by name and sorted by height, and the
+rows are given to the phases in the order of their ``out`` registers' height.
+
+.. list-table:: Spare cells used by the clamp
+   :header-rows: 1
+
+   * - Cell
+     - Each phase
+     - All phases
+     - Left in the output stage
+   * - ``NAND2x1``
+     - 2
+     - 8
+     - 0
+   * - ``NOR2x1``
+     - 2
+     - 8
+     - 0
+   * - ``OAI22xp5``
+     - 2
+     - 8
+     - 0
+   * - ``AOI22xp5``
+     - 2
+     - 8
+     - 0
+   * - ``AO22x1``
+     - 2
+     - 8
+     - 0
+   * - ``INVx2``
+     - 2
+     - 8
+     - 8
+   * - ``BUFx4``
+     - as needed
+     - 2 (phases 0 and 2)
+     - 6
+   * - ``DFFHQNx1``
+     - 0
+     - 0
+     - 8
+
+The used spares, their tie cells and tie nets carry ``dont_touch`` again
+after the change, and the spares of the array and of the bus unit are not
+touched. A later change near the outputs has the output stage's inverters,
+buffers and flip-flops, and otherwise the array's 30 groups.
+
 Checks
 ------
 
@@ -978,6 +1114,14 @@ Power recovery swaps cells to RVT down to 50 ps, so the five stages from
 ``pre`` to ``rnd`` all end within 2 ps of that. The SRAM's timing view is
 typical only, so the slacks of the shadow registers, SRAM inputs and AHB
 outputs, whose worst paths start or end at an SRAM pin, are estimates.
+
+The same checks run on the ECO's layout of release 1.2 (``make
+eco-own-checks``, run ``eco_12``), with the floorplan check counting the spares
+as used and free. Every row of its stage table keeps the margin, the worst
+being ``rnd`` at 47.9 ps, because the new wires' coupling slowed a path beside
+them by 2.2 ps. The ECO's sign-off run ``so_eco1_rec`` gave the same setup
+(+51.9 ps) and hold (+9.4 ps) slack as release 1.1. ``runs/layout_eco1.rst``
+has the table of both releases.
 
 Every testbench run prints ``FIGURE latency_cycles`` with the latency that it
 measured, and fails if any word differs from 7. The workload run also prints

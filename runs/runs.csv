@@ -34,3 +34,8 @@ band_1,22097 cells at 20 taps,final (chains in 1 ps bands; spare flip-flops cloc
 power_11,22097 cells at 20 taps,final (route repair at 50 ps; clock buffers swapped),0.050,0,0.0103,0,0,3502,24564,layout_power11.rst
 so_11,22097 cells at 20 taps,signoff (whole run),0.052,0,0.0094,0,0,3502,24559,layout_power11.rst
 so_release11,22097 cells at 20 taps,signoff (make signoff --release),0.052,0,0.0094,0,0,3502,24559,signoff_release11.rst
+eco_attempt_pairs,ECO on power_11 (fixed bit pairs),reconnected (stopped: phase 0 costs 217.6 ps),,,,,,,,layout_eco1.rst
+eco_attempt_groups,ECO on power_11 (pairs by group),reconnected (stopped: phase 0 costs 197.4 ps),,,,,,,,layout_eco1.rst
+eco_12,ECO on power_11 (far scan loads buffered),final (107 nets routed again),0.048,0,,0,0,3502,24564,layout_eco1.rst
+so_eco1_a,ECO on power_11,signoff (whole run; record missing),0.052,0,0.0094,0,0,3502,24559,layout_eco1.rst
+so_eco1_rec,ECO on power_11,signoff (whole run with --record),0.052,0,0.0094,0,0,3502,24559,layout_eco1.rst

@@ -16,3 +16,20 @@ bwl_fir,standard_cell_power_mw,8.42165
 bwl_fir,synth_cells,22097
 bwl_fir,timed_endpoints,14242
 bwl_fir,wire_length_um,144152
+bwl_fir_eco1,bench_latency_cycles,7
+bwl_fir_eco1,bench_samples_per_cycle,4
+bwl_fir_eco1,cell_area_um2,3501.93
+bwl_fir_eco1,core_area_um2,8044.6
+bwl_fir_eco1,die_area_um2,8044.6
+bwl_fir_eco1,excepted_endpoints,856
+bwl_fir_eco1,exceptions,18
+bwl_fir_eco1,hold_slack_ns,0.009368
+bwl_fir_eco1,latency_spread_cycles,0
+bwl_fir_eco1,max_delays_ns,4.941
+bwl_fir_eco1,period_ns,0.941
+bwl_fir_eco1,power_mw,19.9437
+bwl_fir_eco1,setup_slack_ns,0.051884
+bwl_fir_eco1,standard_cell_power_mw,8.43359
+bwl_fir_eco1,synth_cells,21742
+bwl_fir_eco1,timed_endpoints,14242
+bwl_fir_eco1,wire_length_um,144631

@@ -2,7 +2,7 @@ Release 1.0 sign-off
 ====================
 
 Run ``so_release`` is ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout of commit ``b6af7e5``, the release commit (tag ``v1.0``): synthesis,
+checkout of commit ``b6af7e5``, the release commit: synthesis,
 the layout to GDS with the hold ECO, the views, the whole sign-off run in both
 modes at every corner under the release bars, the project's own checks and the
 read-back of every hand-off view. It took 14 minutes on 8 threads, and the

@@ -2,7 +2,7 @@ Release 1.1 sign-off
 ====================
 
 Run ``so_release11`` is ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout of commit ``6ee9b15``, the release commit (tag ``v1.1``): synthesis,
+checkout of commit ``6ee9b15``, the release commit: synthesis,
 the layout to GDS with the power recovery and the hold ECO, the views, the
 whole sign-off run in both modes at every corner under the release bars, the
 project's own checks and the read-back of every hand-off view. It took

@@ -11,48 +11,61 @@ flat in ASAP7, and the chip places four copies of it.
 
 ![Routed layout](runs/final.png)
 
-The block is signed off and released as 1.1: `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit `6ee9b15` (tag
-`v1.1`, run `so_release11`) gave SIGNOFF PASS under the release bars, with
-every goal of the specification's limits and of the project's sign-off
-configuration met, and the project's own checks and the read-back of every
-view passed. `signoff/pending` is empty. The integration notes name the same
-commit and run in their status, and both documents change together. Release
-1.0 is commit `b6af7e5` (tag `v1.0`, run `so_release`).
+Release 1.2 clamps every output sample to -2047 .. 2047, so that the chip's
+trigger block can negate any sample in 12 bits. It was made as a metal-only
+ECO on the routed database of release 1.1 with the spare cells that 1.1
+placed for such a change: no cell was added or moved, and the masks below M1,
+M8 and M9 are those of 1.1. The ECO's sign-off run `so_eco1_rec` gave SIGNOFF
+PASS with every goal met, and every own check and view read-back of the ECO
+passed (`runs/layout_eco1.rst`). `signoff/pending` is empty.
+
+| Release | Commit | Sign-off run | Change |
+|---|---|---|---|
+| 1.0 | `b6af7e5` | `so_release` | first release |
+| 1.1 | `6ee9b15` | `so_release11` | power and area recovery, spare cells, hand-off corrections |
+| 1.2 | not yet released | `so_eco1_rec` | symmetric clamp, metal-only ECO on 1.1 |
+
+Releases are named by commit and run. The repository keeps no tags, so check
+out a release by its commit.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample clock, setup at SS, 0.63 V, 100 C, 5% OCV | 0.941 ns, slack >= 47 ps | +0.052 ns | so_release11 |
-| Hold at SS and FF, both modes | slack >= 0 | +0.009 ns (FF) | so_release11 |
-| Worst pipeline stage (stage table) | every stage >= 47 ps | +50.1 ps (`pp`, `csa`, `rnd`) | so_release11 |
-| Latency, port to port | fixed, at most 10 cycles | 7 cycles in all 11 runs | so_release11 |
-| Throughput | 4 samples a cycle | 4.0 | so_release11 |
-| Cells | about 50,000 | 22,097 synthesized, 24,559 placed | so_release11 |
-| SLVT share | at most 32% | 0.15% | so_release11 |
-| Standard cells' power, workload | at most 8.45 mW | 8.42 mW | so_release11 |
-| Standard-cell area | at most 3,517.6 um² (release 1.0) | 3,501.9 um², spares included | so_release11 |
-| Hold buffers | at most 700, at most 340 before scan inputs | 409, 126 before scan inputs | power_11 |
-| Spare cells | 1% to 2% of the cell area | 46 groups of 10, 1.4% | power_11 |
-| Static IR drop, block's share | at most 1% of the 3% budget | 0.60% (VDD) | so_release11 |
-| Power, workload | none | 19.93 mW: SRAMs 11.51 mW, standard cells 8.42 mW | so_release11 |
-| Outline | 1.5:1, notch 30% x 40% at the northeast | 109.944 x 73.170 um (8,044.6 um²), notch 32.994 x 29.430 um | so_release11 |
+| Sample clock, setup at SS, 0.63 V, 100 C, 5% OCV | 0.941 ns, slack >= 47 ps | +0.052 ns | so_eco1_rec |
+| Hold at SS and FF, both modes | slack >= 0 | +0.009 ns (FF) | so_eco1_rec |
+| Worst pipeline stage (stage table) | every stage >= 47 ps | +47.9 ps (`rnd`) | eco_12 |
+| Clamp on the `rnd` to `out` path | at most 183 ps, at most 5 levels | 167.6 ps (phase 0), 4 levels | eco_12 |
+| Output range | -2047 .. 2047 | no -2048 in any run, both testbenches tell the releases apart | so_eco1_rec, eco_12 |
+| Latency, port to port | fixed, at most 10 cycles | 7 cycles in all 12 runs | so_eco1_rec |
+| Throughput | 4 samples a cycle | 4.0 | so_eco1_rec |
+| Cells | about 50,000 | 21,742 synthesized, 24,559 placed | so_eco1_rec |
+| SLVT share | at most 32% | 0.15% | eco_12 |
+| Standard cells' power, workload | at most 8.45 mW | 8.43 mW | so_eco1_rec |
+| Standard-cell area | at most 3,517.6 um² (release 1.0) | 3,501.9 um², spares included | so_eco1_rec |
+| Metal-only change | no cell added, removed, moved or resized; M8, M9, pins, outline, clock tree kept | none changed; masks differ on M1 to M7 and V1 to V6 only | so_eco1_rec, eco_12 |
+| Nets rerouted | at most 1% (283 of 28,327) | 107 | so_eco1_rec |
+| Hold buffers | at most 700, at most 340 before scan inputs | 409, 126 before scan inputs | eco_12 |
+| Spare cells | 1% to 2% of the cell area | 46 groups of 10, 1.4%; 50 cells used | eco_12 |
+| Static IR drop, block's share | at most 1% of the 3% budget | 0.60% (VDD) | so_eco1_rec |
+| Power, workload | none | 19.94 mW: SRAMs 11.51 mW, standard cells 8.43 mW | so_eco1_rec |
+| Outline | 1.5:1, notch 30% x 40% at the northeast | 109.944 x 73.170 um (8,044.6 um²), notch 32.994 x 29.430 um | so_eco1_rec |
 | Utilization of the notched core at the start | 53% | 52.99% | power_11, `make ci` |
-| Port registers from the mean clock arrival | within 30 ps | 19.5 ps | so_release11 |
-| DRC, LVS, routing | clean | 0 markers, 0 router violations | so_release11 |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 30 of 30 and 19 of 20 | so_release11 |
+| Port registers from the mean clock arrival | within 30 ps | 19.7 ps | so_eco1_rec |
+| DRC, LVS, routing | clean | 0 markers, 0 router violations | so_eco1_rec |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 30 of 30 and 19 of 20 | so_eco1_rec |
 
-The table comes from run `so_release11`, the sign-off command's figures and
-the project's own checks, and from run `power_11` (`make final`, `make
-hold-buffers` and the floorplan check) on the same layout. The power comes
-from the sign-off power check on the workload run. The SRAMs' 11.51 mW are the
-specification's assumed 1.5 mW each (7.50 mW), which the sign-off
-configuration adds on top of 4.01 mW that their typical-only Liberty view
-gives. The standard cells' 8.42 mW split by group into 4.33 mW in flip-flops,
-2.45 mW in logic and 1.64 mW in the clock trees, against 4.58, 2.57 and
-1.74 mW in release 1.0. `runs/layout_power11.rst` records how the power, the
-hold buffers and the spare cells were reached.
+The table comes from the ECO's whole sign-off run `so_eco1_rec` and from run
+`eco_12` (`make eco`, `make eco-own-checks`, `make eco-masks` and `make
+eco-bench-cross`) on the same layout. Run `power_11` is release 1.1's layout,
+which the ECO starts from. The power comes from the sign-off power check on
+the workload run. The SRAMs' 11.51 mW are the specification's assumed 1.5 mW
+each (7.50 mW), which the sign-off configuration adds on top of 4.01 mW that
+their typical-only Liberty view gives. The standard cells' 8.43 mW split by
+group into 4.33 mW in flip-flops, 2.46 mW in logic and 1.64 mW in the clock
+trees. The clamp adds 0.012 mW to release 1.1. `runs/layout_power11.rst`
+records how release 1.1 reached its power, hold buffers and spare cells, and
+`runs/layout_eco1.rst` the ECO.
 
 Figures that rest on the SRAMs' typical-only timing view (with its 10% derate)
 or on their assumed 1.5 mW are estimates. Two departures from the requirements
@@ -64,9 +77,32 @@ section "Tap count"). One mutant in the bus unit survives every run, and a
 proof shows that it changes no output while the bus keeps the AHB-Lite rules,
 as `doc/design_review.rst` lists.
 
+## Release 1.2
+
+Release 1.2 is the ECO of change request 1 on release 1.1's routed database.
+Its ECO run is `eco_12` and its sign-off run `so_eco1_rec`
+(`runs/layout_eco1.rst`), with the configuration `signoff/bwl_fir_eco1.toml`.
+
+- Changed: bit 0 of each phase's `out` register takes
+  `r[0] | (r[11] & ~|r[10:1])`, so -2048 becomes -2047 and no other value
+  changes. The logic is made of 48 spare gates of the output stage, four
+  levels on each phase, and two spare buffers take long scan wires off the
+  `rnd` flip-flops. 107 nets were routed again. The LEF is the same as 1.1's,
+  and the GDS differs on M1 to M7 and V1 to V6 alone.
+- How it is kept: `rtl/`, `tb/`, `tests/cases/` and `design.json` stay those
+  of release 1.1, and make still rebuilds 1.1's database, whose final DEF
+  `make release-def` compares with that of run `so_release11`. The RTL and
+  testbench changes are patches in `eco/`, which make applies to a copy in
+  `build/eco1/`.
+- Open: nothing stands in `signoff/pending`. The `rnd` row of the stage table
+  keeps 47.9 ps, 0.9 ps above the margin, because the new wires' coupling
+  slowed a path beside them by 2.2 ps. The power goal is met with 0.016 mW to
+  spare, and a later metal-only change cannot win power back. The output
+  stage has 8 inverters, 6 buffers and 8 flip-flops of spares left.
+
 ## Release 1.1
 
-Release 1.1 is commit `6ee9b15`, tagged `v1.1`. Its sign-off run is
+Release 1.1 is commit `6ee9b15`. Its sign-off run is
 `so_release11` (`runs/signoff_release11.rst`), and `runs/layout_power11.rst`
 records the layout work. The RTL is that of release 1.0.
 
@@ -98,7 +134,7 @@ each of these.
 
 ## Release 1.0
 
-Release 1.0 is commit `b6af7e5`, tagged `v1.0`, signed off in run `so_release`
+Release 1.0 is commit `b6af7e5`, signed off in run `so_release`
 (`runs/signoff_release.rst`). Its standard cells took 8.90 mW, it had 1,484
 hold buffers and no spare cells, and its worst stage kept +215.3 ps at SS.
 
@@ -108,7 +144,8 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It runs the testbench, mutants and coverage through the sign-off command, proves
+It runs the testbench, mutants and coverage through the sign-off command, for
+release 1.1 and for the ECO's patched copy (`signoff/bwl_fir_eco1.toml`), proves
 the synthesized and the placed netlist equal to the RTL, runs the early
 sign-off on both, and takes the layout through placement with the floorplan and
 scan checks.
@@ -119,7 +156,12 @@ scan checks.
 | `make place`, `make final` | the layout flow through placement, or to GDS |
 | `make views`, `make handoff` | the abstract and Liberty of both modes at SS and FF, and the set of views for chip integration, each read back once |
 | `make update-views` | copies the built abstract and Liberty into `views/`, which the sign-off run compares with the ones it rebuilds |
-| `make signoff` | the layout from the netlist to GDS, the whole sign-off run, the project's own checks and the read-back of the views; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | the layout of release 1.1 from the netlist to GDS and its ECO, then for each the whole sign-off run, the project's own checks and the read-back of the views, and for the ECO the equivalence proofs, both testbenches on both netlists and the mask comparison; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make eco` | the patched copy in `build/eco1/`, and the ECO on release 1.1's routed database to GDS |
+| `make eco-views`, `make eco-handoff`, `make eco-update-views` | the ECO's abstract and models, its set of views read back, and a copy of them into `views/eco1/` |
+| `make eco-checks` | the ECO's own checks (`eco-own-checks`), views, equivalence (`eco-equiv`, `eco-equiv-release`), both testbenches on both netlists (`eco-bench-cross`) and the mask comparison (`eco-masks`) |
+| `make eco-checks-bad` | the DEF comparison and the mask comparison on broken inputs, where they must fail |
+| `make release-def` | compares release 1.1's rebuilt final DEF with that of its release run |
 | `make own-checks` | stage table, SLVT share, scan shift simulation, four-state reset check, the proof of the surviving mutant and the testbench at 14, 16 and 18 taps |
 | `make own-checks-bad` | each of the project's checks on a broken copy of its input, where it must fail |
 | `make hold-buffers` | hold buffers of the routed layout by endpoint class |
