@@ -103,7 +103,7 @@ eco-update-views: eco-views
 # The project's own checks on the ECO's layout, as on release 1.1's: stage
 # table, SLVT share, scan shift, four-state reset of the patched RTL, hold
 # buffers, and the floorplan check with the spares counted as used and free
-eco-own-checks: $(ECO_LAYOUT) $(ECO_DIR)/design.json
+eco-own-checks: $(ECO_LAYOUT) $(ECO_DIR)/design.json $(FLOW_DIR)/3_scan.json
 	$(ECO_MAKE) RESET_RTL="$(ECO_RTL)" stage-table slvt-share scan-shift reset-four-state hold-buffers \
 		$(ECO_FLOW)/8_final.json
 	python3 scripts/floorplan_check.py --start $(FLOW_DIR)/3_scan.json $(ECO_FLOW)/8_final.json \
@@ -135,10 +135,16 @@ eco-checks:
 	exit $$status
 
 # The ECO's checks of the project's own on broken inputs: the DEF check on
-# the ECO's DEF, and the mask comparison on broken copies of its GDS
+# the ECO's DEF, release 1.1's testbench expected to fail on 1.1's own
+# netlist, the refusal of equivalence on the ECO's netlist, which is equal to
+# the patched RTL, and the mask comparison on broken copies of its GDS
 eco-checks-bad: BAD_DIR = $(ECO_DIR)/checks/bad
 eco-checks-bad: $(ECO_FINAL)/bwl_fir.def
 	mkdir -p $(BAD_DIR)
 	$(call expect_failure,release_def,$(MAKE) --no-print-directory release-def FINAL_DIR=$(ECO_FINAL),release-def: FAIL: .* has md5)
+	$(call expect_failure,bench_same_netlist,$(MAKE) --no-print-directory eco-gates-release-on-eco \
+		ECO_NETLIST=$(FINAL_DIR)/bwl_fir.v BENCH_CHECK_DIR=$(BAD_DIR)/bench_same_netlist,eco-bench: FAIL: gates_release_on_eco passed)
+	$(call expect_failure,refute_equal_netlist,($(call refute_equivalence,$(ECO_FINAL)/bwl_fir.v,$(BAD_DIR)/refute_equal_netlist,\
+		$(ECO_SYNTH_DIR),$(ECO_RTL),out_data\[(0|12|24|36)\])),equivalence: FAIL: the proof did not find the difference)
 	$(MAKE) eco-masks-bad
 	@echo "eco-checks-bad: PASS: every check of the ECO failed on its broken input"

@@ -160,7 +160,7 @@ scan checks.
 | `make eco` | the patched copy in `build/eco1/`, and the ECO on release 1.1's routed database to GDS |
 | `make eco-views`, `make eco-handoff`, `make eco-update-views` | the ECO's abstract and models, its set of views read back, and a copy of them into `views/eco1/` |
 | `make eco-checks` | the ECO's own checks (`eco-own-checks`), views, equivalence (`eco-equiv`, `eco-equiv-release`), both testbenches on both netlists (`eco-bench-cross`) and the mask comparison (`eco-masks`) |
-| `make eco-checks-bad` | the DEF comparison and the mask comparison on broken inputs, where they must fail |
+| `make eco-checks-bad` | the DEF comparison, the cross testbench check, the refusal of equivalence and the mask comparison on broken inputs, where each must fail |
 | `make release-def` | compares release 1.1's rebuilt final DEF with that of its release run |
 | `make own-checks` | stage table, SLVT share, scan shift simulation, four-state reset check, the proof of the surviving mutant and the testbench at 14, 16 and 18 taps |
 | `make own-checks-bad` | each of the project's checks on a broken copy of its input, where it must fail |
