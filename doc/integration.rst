@@ -12,13 +12,15 @@ override.
 Status
 ------
 
-Release 1.2 is release 1.1 with one metal-only change: every output sample is
-clamped to -2047 .. 2047 (section `Release 1.2`_). Its views are written by
-``make eco-handoff`` into ``build/eco1/handoff/`` from the ECO's layout (run
-``eco_12``), and the ECO's whole sign-off run ``so_eco1_rec`` gave SIGNOFF
-PASS with every goal met, the project's own checks passing and every view read
-back. ``signoff/pending`` is empty. The README names the same runs, and both
-documents change together.
+The views are those of release 1.2, commit ``d37a648``. Release 1.2 is
+release 1.1 with one metal-only change: every output sample is clamped to
+-2047 .. 2047 (section `Release 1.2`_). ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of that commit (run ``so_release12``) rebuilt release
+1.1, made the ECO on its routed database and wrote the views of both into
+``build/handoff/`` and ``build/eco1/handoff/``, and gave SIGNOFF PASS for both
+under the release bars, with every goal met, the project's own checks passing
+and every view read back. ``signoff/pending`` is empty. The README names the
+same commit and run, and both documents change together.
 
 The sections below describe the views of release 1.1, commit ``6ee9b15``,
 built by ``make handoff`` and signed off in run ``so_release11``, and they hold

@@ -885,8 +885,9 @@ throughput, ``out_valid``, ``out_marker``, the hold of ``out_data`` while
 ``out_valid`` is low, the register map and response switching are those of
 release 1.1.
 
-The change is made in metal alone on release 1.1's routed database, so the
-masks below M1 are kept. ``rtl/``, ``tb/``, ``tests/cases/`` and
+Release 1.2 is commit ``d37a648``, signed off in run ``so_release12``. The
+change is made in metal alone on release 1.1's routed database, so the masks
+below M1 are kept. ``rtl/``, ``tb/``, ``tests/cases/`` and
 ``design.json`` stay those of release 1.1, and ``eco/`` holds the RTL and
 testbench changes as patches, which ``make eco-copy`` applies to a copy in
 ``build/eco1/``.

@@ -3,9 +3,11 @@ Symmetric clamp ECO
 
 Release 1.2 clamps each phase's -2048 to -2047 by a metal-only change on
 release 1.1's routed database. Run ``eco_12`` is ``make eco`` on the layout
-that ``make final`` rebuilds from the scripts of release 1.1, whose final DEF
-equals that of run ``so_release11`` (``make release-def``, md5 in
-``release11_def.md5``). The stage (``flow/eco_saturation.tcl``) finds the out
+that ``make final`` rebuilds from the scripts of release 1.1. Its final DEF
+has the md5 in ``release11_def.md5`` (``make release-def``), which was taken
+from a clean rebuild of commit ``6ee9b15``, because the files of run
+``so_release11`` were not kept. That run's record states that its DEF equalled
+``power_11``'s byte for byte, and the flow repeats exactly at 8 threads. The stage (``flow/eco_saturation.tcl``) finds the out
 registers' bit 0, their reset NOR and the output-stage spare groups by query,
 rewires 50 spares, times the reconnected database at SS, routes the 106
 touched nets again and writes the database, DEF, netlist and SPEF. It took

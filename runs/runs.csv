@@ -39,3 +39,5 @@ eco_attempt_groups,ECO on power_11 (pairs by group),reconnected (stopped: phase 
 eco_12,ECO on power_11 (far scan loads buffered),final (107 nets routed again),0.048,0,,0,0,3502,24564,layout_eco1.rst
 so_eco1_a,ECO on power_11,signoff (whole run; record missing),0.052,0,0.0094,0,0,3502,24559,layout_eco1.rst
 so_eco1_rec,ECO on power_11,signoff (whole run with --record),0.052,0,0.0094,0,0,3502,24559,layout_eco1.rst
+so_release12_try,release 1.1 and its ECO (commit 0d03d05),make signoff --release (both sign-off runs passed; stopped in the ECO's floorplan check),0.052,0,0.0094,0,0,3502,24559,signoff_release12.rst
+so_release12,release 1.1 and its ECO (commit d37a648),make signoff --release (both passed),0.052,0,0.0094,0,0,3502,24559,signoff_release12.rst

@@ -15,15 +15,19 @@ Release 1.2 clamps every output sample to -2047 .. 2047, so that the chip's
 trigger block can negate any sample in 12 bits. It was made as a metal-only
 ECO on the routed database of release 1.1 with the spare cells that 1.1
 placed for such a change: no cell was added or moved, and the masks below M1,
-M8 and M9 are those of 1.1. The ECO's sign-off run `so_eco1_rec` gave SIGNOFF
-PASS with every goal met, and every own check and view read-back of the ECO
-passed (`runs/layout_eco1.rst`). `signoff/pending` is empty.
+M8 and M9 are those of 1.1. `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of commit `d37a648` (run `so_release12`) rebuilt release 1.1
+and its ECO and gave SIGNOFF PASS for both sign-off configurations under the
+release bars, with every goal met, and every own check and view read-back of
+both passed (`runs/signoff_release12.rst`). `signoff/pending` is empty. The
+integration notes name the same commit and run in their status, and both
+documents change together.
 
 | Release | Commit | Sign-off run | Change |
 |---|---|---|---|
 | 1.0 | `b6af7e5` | `so_release` | first release |
 | 1.1 | `6ee9b15` | `so_release11` | power and area recovery, spare cells, hand-off corrections |
-| 1.2 | not yet released | `so_eco1_rec` | symmetric clamp, metal-only ECO on 1.1 |
+| 1.2 | `d37a648` | `so_release12` | symmetric clamp, metal-only ECO on 1.1 |
 
 Releases are named by commit and run. The repository keeps no tags, so check
 out a release by its commit.
@@ -32,31 +36,32 @@ out a release by its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample clock, setup at SS, 0.63 V, 100 C, 5% OCV | 0.941 ns, slack >= 47 ps | +0.052 ns | so_eco1_rec |
-| Hold at SS and FF, both modes | slack >= 0 | +0.009 ns (FF) | so_eco1_rec |
+| Sample clock, setup at SS, 0.63 V, 100 C, 5% OCV | 0.941 ns, slack >= 47 ps | +0.052 ns | so_release12 |
+| Hold at SS and FF, both modes | slack >= 0 | +0.009 ns (FF) | so_release12 |
 | Worst pipeline stage (stage table) | every stage >= 47 ps | +47.9 ps (`rnd`) | eco_12 |
 | Clamp on the `rnd` to `out` path | at most 183 ps, at most 5 levels | 167.6 ps (phase 0), 4 levels | eco_12 |
-| Output range | -2047 .. 2047 | no -2048 in any run, both testbenches tell the releases apart | so_eco1_rec, eco_12 |
-| Latency, port to port | fixed, at most 10 cycles | 7 cycles in all 12 runs | so_eco1_rec |
-| Throughput | 4 samples a cycle | 4.0 | so_eco1_rec |
-| Cells | about 50,000 | 21,742 synthesized, 24,559 placed | so_eco1_rec |
+| Output range | -2047 .. 2047 | no -2048 in any run, both testbenches tell the releases apart | so_release12, eco_12 |
+| Latency, port to port | fixed, at most 10 cycles | 7 cycles in all 12 runs | so_release12 |
+| Throughput | 4 samples a cycle | 4.0 | so_release12 |
+| Cells | about 50,000 | 21,742 synthesized, 24,559 placed | so_release12 |
 | SLVT share | at most 32% | 0.15% | eco_12 |
-| Standard cells' power, workload | at most 8.45 mW | 8.43 mW | so_eco1_rec |
-| Standard-cell area | at most 3,517.6 um² (release 1.0) | 3,501.9 um², spares included | so_eco1_rec |
-| Metal-only change | no cell added, removed, moved or resized; M8, M9, pins, outline, clock tree kept | none changed; masks differ on M1 to M7 and V1 to V6 only | so_eco1_rec, eco_12 |
-| Nets rerouted | at most 1% (283 of 28,327) | 107 | so_eco1_rec |
+| Standard cells' power, workload | at most 8.45 mW | 8.43 mW | so_release12 |
+| Standard-cell area | at most 3,517.6 um² (release 1.0) | 3,501.9 um², spares included | so_release12 |
+| Metal-only change | no cell added, removed, moved or resized; M8, M9, pins, outline, clock tree kept | none changed; masks differ on M1 to M7 and V1 to V6 only | so_release12, eco_12 |
+| Nets rerouted | at most 1% (283 of 28,327) | 107 | so_release12 |
 | Hold buffers | at most 700, at most 340 before scan inputs | 409, 126 before scan inputs | eco_12 |
 | Spare cells | 1% to 2% of the cell area | 46 groups of 10, 1.4%; 50 cells used | eco_12 |
-| Static IR drop, block's share | at most 1% of the 3% budget | 0.60% (VDD) | so_eco1_rec |
-| Power, workload | none | 19.94 mW: SRAMs 11.51 mW, standard cells 8.43 mW | so_eco1_rec |
-| Outline | 1.5:1, notch 30% x 40% at the northeast | 109.944 x 73.170 um (8,044.6 um²), notch 32.994 x 29.430 um | so_eco1_rec |
+| Static IR drop, block's share | at most 1% of the 3% budget | 0.60% (VDD) | so_release12 |
+| Power, workload | none | 19.94 mW: SRAMs 11.51 mW, standard cells 8.43 mW | so_release12 |
+| Outline | 1.5:1, notch 30% x 40% at the northeast | 109.944 x 73.170 um (8,044.6 um²), notch 32.994 x 29.430 um | so_release12 |
 | Utilization of the notched core at the start | 53% | 52.99% | power_11, `make ci` |
-| Port registers from the mean clock arrival | within 30 ps | 19.7 ps | so_eco1_rec |
-| DRC, LVS, routing | clean | 0 markers, 0 router violations | so_eco1_rec |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 30 of 30 and 19 of 20 | so_eco1_rec |
+| Port registers from the mean clock arrival | within 30 ps | 19.7 ps | so_release12 |
+| DRC, LVS, routing | clean | 0 markers, 0 router violations | so_release12 |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 30 of 30 and 19 of 20 | so_release12 |
 
-The table comes from the ECO's whole sign-off run `so_eco1_rec` and from run
-`eco_12` (`make eco`, `make eco-own-checks`, `make eco-masks` and `make
+The table comes from the ECO's sign-off in run `so_release12`, which
+repeated the figures of the recorded run `so_eco1_rec`, and from run `eco_12`
+(`make eco`, `make eco-own-checks`, `make eco-masks` and `make
 eco-bench-cross`) on the same layout. Run `power_11` is release 1.1's layout,
 which the ECO starts from. The power comes from the sign-off power check on
 the workload run. The SRAMs' 11.51 mW are the specification's assumed 1.5 mW
@@ -79,9 +84,11 @@ as `doc/design_review.rst` lists.
 
 ## Release 1.2
 
-Release 1.2 is the ECO of change request 1 on release 1.1's routed database.
-Its ECO run is `eco_12` and its sign-off run `so_eco1_rec`
-(`runs/layout_eco1.rst`), with the configuration `signoff/bwl_fir_eco1.toml`.
+Release 1.2 is commit `d37a648`, the ECO of change request 1 on release 1.1's
+routed database. Its release run is `so_release12`
+(`runs/signoff_release12.rst`), its ECO run `eco_12` and its recorded
+sign-off run `so_eco1_rec` (`runs/layout_eco1.rst`), with the configuration
+`signoff/bwl_fir_eco1.toml`.
 
 - Changed: bit 0 of each phase's `out` register takes
   `r[0] | (r[11] & ~|r[10:1])`, so -2048 becomes -2047 and no other value
