@@ -126,7 +126,7 @@ records the layout work. The RTL is that of release 1.0.
 - Open: nothing stands in `signoff/pending`. The weaknesses that stay listed
   are the one surviving mutant of the bus unit, the five SRAMs in place of
   four, a cell count under half the estimate, the tap counts other than 20,
-  and spare cells that no change has used yet.
+  and spare cells that no change had used by then.
 - Estimates: paths and power at the SRAMs rest on their typical-only view and on
   the specification's assumed 1.5 mW each. DRC was judged on 36 of the 88
   windows that the sign-off command draws.
