@@ -659,9 +659,12 @@ for their area than the array.
      - 460
 
 The spares take 1% to 2% of the standard-cell area, and the floorplan check
-counts them by kind and region, checks that every group is complete with its
-outputs open and its inputs tied, and that the output stage and the bus unit
-hold more groups for their area than the array.
+counts them by kind and region, as used and free. A spare is used once its
+output drives a net or its input leaves the tie. The check fails on a group
+that is not complete, on a used spare outside the regions that a change is
+allowed to use (none in release 1.1, the output stage in release 1.2), and
+unless the output stage and the bus unit hold more groups for their area than
+the array.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
