@@ -204,6 +204,14 @@ moved, a shape added on M8 or on the boundary, an unknown layer, and a
 truncated or empty file, and passed a copy with one M3 wire changed (``make
 eco-checks-bad``).
 
+Weaknesses: the OR2 and the last AOI22 of each phase take one net on both
+inputs of a pair, so those pins are redundant and a stuck fault on one of them
+is not observable. The ``rnd`` row of the stage table keeps only 0.9 ps above
+the margin, and 0.016 mW of the power goal is left. The copy's design JSON
+names ``build/eco1/constraints/``, while the modes of the shared sign-off
+settings name ``constraints/``, and the sign-off run notes that. Both folders
+hold the same files.
+
 Not checked: the power and IR figures rest on the SRAMs' typical-only view and
 assumed 1.5 mW, as in release 1.1. DRC ran on 36 of the 88 windows that the
 sign-off command draws. The spare flip-flops and the spares of the array and
