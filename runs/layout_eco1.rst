@@ -205,8 +205,8 @@ truncated or empty file, and passed a copy with one M3 wire changed (``make
 eco-checks-bad``).
 
 Weaknesses: the OR2 and the last AOI22 of each phase take one net on both
-inputs of a pair, so those pins are redundant and a stuck fault on one of them
-is not observable. The ``rnd`` row of the stage table keeps only 0.9 ps above
+inputs of a pair, so those pins are redundant and some stuck-at faults on them
+are not observable. The ``rnd`` row of the stage table keeps only 0.9 ps above
 the margin, and 0.016 mW of the power goal is left. The copy's design JSON
 names ``build/eco1/constraints/``, while the modes of the shared sign-off
 settings name ``constraints/``, and the sign-off run notes that. Both folders
