@@ -37,7 +37,13 @@ set_design_rules -same_polarity
 
 # Read the design
 read_rtl -top bwl_fir -parameter TAPS=$taps $sources
-read_sdc -read_dir /opt/signoff constraints/bwl_fir_func.sdc
+# SYNTH_SDC names another grade's functional constraints
+set sdc constraints/bwl_fir_func.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+  set sdc $::env(SYNTH_SDC)
+}
+puts "synth: constraints $sdc"
+read_sdc -read_dir /opt/signoff $sdc
 
 # Build the netlist and the stages that the equivalence check follows
 synthesize -stages $out_dir/stages

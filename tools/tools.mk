@@ -19,9 +19,10 @@ simulate_top = $(SIMULATE) --timescale 1ps/1ps --threads 1 --top $(1) $(foreach 
 RTL ?= $(wildcard rtl/*.sv)
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/bwl_fir.v
-SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_SDC ?= constraints/bwl_fir_func.sdc
+SYNTHESIZE = SYNTH_SDC=$(SYNTH_SDC) $(SYNTH_TOOL) tools/synth.tcl
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL) constraints/bwl_fir_func.sdc
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL) $(SYNTH_SDC)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) $(TAPS) $(SYNTH_DIR) $(THREADS) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
