@@ -109,19 +109,28 @@ eco-own-checks: $(ECO_LAYOUT) $(ECO_DIR)/design.json $(FLOW_DIR)/3_scan.json
 	python3 scripts/floorplan_check.py --start $(FLOW_DIR)/3_scan.json $(ECO_FLOW)/8_final.json \
 		--spares-used-in output | tee $(ECO_DIR)/checks/floorplan.log
 
-# Release 1.1's final DEF must stay that of its release run, whose checksum
-# is kept beside the run record
+# Release 1.1's and the ECO's final DEFs must stay those of their release
+# runs, so_release11 and so_release12, whose checksums are kept beside the
+# run records: $(call check_def_sum,DEF,SUM FILE,RELEASE)
 RELEASE_DEF_SUM = runs/release11_def.md5
+RELEASE12_DEF_SUM = runs/release12_def.md5
 
-.PHONY: release-def eco-checks eco-checks-bad
+define check_def_sum
+	@expected=$$(cut -d' ' -f1 $(2)); actual=$$(md5sum < $(1) | cut -d' ' -f1); \
+	if [ "$$expected" = "$$actual" ]; then \
+		echo "release-def: PASS: $(1) is release $(3)'s final DEF byte for byte (md5 $$actual)"; \
+	else \
+		echo "release-def: FAIL: $(1) has md5 $$actual, release $(3)'s final DEF has $$expected"; exit 1; \
+	fi
+endef
+
+.PHONY: release-def release12-def eco-checks eco-checks-bad
 
 release-def: $(FINAL_DIR)/bwl_fir.def
-	@expected=$$(cut -d' ' -f1 $(RELEASE_DEF_SUM)); actual=$$(md5sum < $< | cut -d' ' -f1); \
-	if [ "$$expected" = "$$actual" ]; then \
-		echo "release-def: PASS: $< is release 1.1's final DEF byte for byte (md5 $$actual)"; \
-	else \
-		echo "release-def: FAIL: $< has md5 $$actual, release 1.1's final DEF has $$expected"; exit 1; \
-	fi
+	$(call check_def_sum,$<,$(RELEASE_DEF_SUM),1.1)
+
+release12-def: $(ECO_FINAL)/bwl_fir.def
+	$(call check_def_sum,$<,$(RELEASE12_DEF_SUM),1.2)
 
 # Every check of the ECO beside the sign-off command
 eco-checks:
@@ -142,6 +151,7 @@ eco-checks-bad: BAD_DIR = $(ECO_DIR)/checks/bad
 eco-checks-bad: $(ECO_FINAL)/bwl_fir.def
 	mkdir -p $(BAD_DIR)
 	$(call expect_failure,release_def,$(MAKE) --no-print-directory release-def FINAL_DIR=$(ECO_FINAL),release-def: FAIL: .* has md5)
+	$(call expect_failure,release12_def,$(MAKE) --no-print-directory release12-def ECO_FINAL=$(FINAL_DIR),release-def: FAIL: .* has md5)
 	$(call expect_failure,bench_same_netlist,$(MAKE) --no-print-directory eco-gates-release-on-eco \
 		ECO_NETLIST=$(FINAL_DIR)/bwl_fir.v BENCH_CHECK_DIR=$(BAD_DIR)/bench_same_netlist,eco-bench: FAIL: gates_release_on_eco passed)
 	$(call expect_failure,refute_equal_netlist,($(call refute_equivalence,$(ECO_FINAL)/bwl_fir.v,$(BAD_DIR)/refute_equal_netlist,\

@@ -84,10 +84,10 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 
-# Repair setup at SS to the specification's margin of 47 ps and some room
-# for routing, then hold at both corners with a margin for the chip's flat
-# timing
-repair_timing -setup -setup_margin 60
+# Repair setup at SS to the specification's margin and some room for
+# routing (FLOW_CTS_MARGIN), then hold at both corners with a margin for the
+# chip's flat timing
+repair_timing -setup -setup_margin $::env(FLOW_CTS_MARGIN)
 repair_timing -hold -hold_margin 10
 
 # Repair the slew of the hold buffers' wires

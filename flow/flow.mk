@@ -9,8 +9,9 @@ PYTHON_EXE ?= python3
 
 # Steps repair against FLOW_SDC; reports and checks read the functional
 # constraints
-FUNC_SDC = constraints/bwl_fir_func.sdc
-SHIFT_SDC = constraints/bwl_fir_shift.sdc
+CONSTRAINTS_DIR ?= constraints
+FUNC_SDC = $(CONSTRAINTS_DIR)/bwl_fir_func.sdc
+SHIFT_SDC = $(CONSTRAINTS_DIR)/bwl_fir_shift.sdc
 FLOW_SDC ?= $(FUNC_SDC)
 
 # Outline width, frozen with the RTL; the height is a third less, and the
@@ -18,10 +19,18 @@ FLOW_SDC ?= $(FUNC_SDC)
 FLOW_DIE_WIDTH ?= 109.944
 
 # Setup slack at SS that power recovery keeps, in ps: the specification's
-# margin of 47 ps and 3 ps for the hold ECO's buffers
+# margin of 47 ps and 3 ps for the hold ECO's buffers. Repair after global
+# routing aims at it too.
 FLOW_POWER_MARGIN ?= 50
 
-export PLATFORM_DIR FLOW_THREADS FLOW_DIE_WIDTH FLOW_POWER_MARGIN
+# Setup slack at SS that repair behind the clock tree aims at, in ps: the
+# margin and room for routing
+FLOW_CTS_MARGIN ?= 60
+
+# Flip-flops that take the LVT scan twin, by name pattern; the others take RVT
+FLOW_LVT_FLOPS ?=
+
+export PLATFORM_DIR FLOW_THREADS FLOW_DIE_WIDTH FLOW_POWER_MARGIN FLOW_CTS_MARGIN FLOW_LVT_FLOPS
 export FLOW_OUT = $(FLOW_DIR)
 export FLOW_NETLIST = $(SYNTH_NETLIST)
 
@@ -129,18 +138,23 @@ flow-checks: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/3_scan.json $(FLOW_DIR)/5_place
 
 # Early sign-off of the placed design
 flow-early: $(FLOW_DIR)/5_place.def
-	signoff run $(CONFIG) --early $(FLOW_DIR)/5_place.def --out $(BUILD)/so_early_flow
+	signoff run $(CONFIG) --early $(FLOW_DIR)/5_place.def --out $(RUN_DIR)/so_early_flow
 
 # Equivalence of the placed, scan-stitched netlist with the RTL
 equiv-flow: $(FLOW_DIR)/5_place.v
-	$(call prove_equivalence,$(FLOW_DIR)/5_place.v,$(BUILD)/equiv_flow)
+	$(call prove_equivalence,$(FLOW_DIR)/5_place.v,$(RUN_DIR)/equiv_flow)
+
+# Equivalence of the routed netlist with the RTL
+.PHONY: equiv-final
+equiv-final: $(FINAL_DIR)/bwl_fir.v
+	$(call prove_equivalence,$(FINAL_DIR)/bwl_fir.v,$(RUN_DIR)/equiv_final)
 
 ci-flow: flow-checks script-checks flow-early equiv-flow
 
 # The project's checks must fail on broken copies of a real input
 script-checks: $(FLOW_DIR)/3_scan.json $(FLOW_DIR)/5_place.json
 	python3 scripts/layout_cases.py --start $(FLOW_DIR)/3_scan.json \
-		--placed $(FLOW_DIR)/5_place.json --out $(BUILD)/layout_cases
+		--placed $(FLOW_DIR)/5_place.json --out $(RUN_DIR)/layout_cases
 
 # Spare cell groups are framed in the pictures
 SPARE_MARKS = -fill none -stroke '\#ff40ff' -strokewidth 3 -draw "$$(cat $(1))"

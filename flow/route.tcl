@@ -17,7 +17,7 @@ global_route -congestion_iterations 100 -congestion_report_file $out/reports/7_r
 # Repair timing on the routes, setup to the margin that power recovery keeps,
 # then route the changes again
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 50
+repair_timing -setup -setup_margin $::env(FLOW_POWER_MARGIN)
 repair_timing -hold -hold_margin 10
 repair_design
 detailed_placement

@@ -14,7 +14,11 @@ set tie_net [odb::dbNet_create $block scan_tie_low]
 # Swap each plain flip-flop for its mux-D twin, which has the same QN. The
 # synchronizer stages (registers named sync_*) stay plain, so no chain runs
 # through a crossing. The twin is taken in RVT, whose clock pin costs less
-# power and whose slower clock-to-output leaves shift paths more hold slack.
+# power and whose slower clock-to-output leaves shift paths more hold slack,
+# except for registers whose names match a pattern of FLOW_LVT_FLOPS, which
+# take the faster LVT twin.
+set lvt_patterns [expr {[info exists ::env(FLOW_LVT_FLOPS)] ? $::env(FLOW_LVT_FLOPS) : {}}]
+set lvt_twins 0
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
@@ -32,7 +36,15 @@ foreach inst [$block getInsts] {
     }
     set nets [lmap pin {CLK D QN} { [$inst findITerm $pin] getNet }]
     $inst rename ${name}_plain
-    set twin [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_R] $name]
+    set flavour R
+    foreach pattern $lvt_patterns {
+        if {[string match $pattern $name]} {
+            set flavour L
+            incr lvt_twins
+            break
+        }
+    }
+    set twin [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$flavour] $name]
     odb::dbInst_destroy $inst
     foreach pin {CLK D QN} net $nets {
         if {$net ne "NULL"} {
@@ -46,6 +58,12 @@ foreach inst [$block getInsts] {
 connect_supplies
 
 puts "flow: $swapped flip-flops swapped for scan, [llength $kept] synchronizer stages kept plain"
+if {[llength $lvt_patterns] > 0} {
+    puts "flow: $lvt_twins of them take the LVT twin, by FLOW_LVT_FLOPS {$lvt_patterns}"
+    if {$lvt_twins == 0} {
+        fail "FLOW_LVT_FLOPS {$lvt_patterns} matches no flip-flop"
+    }
+}
 foreach name [lsort $kept] {
     puts "flow:   kept $name"
 }

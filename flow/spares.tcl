@@ -140,7 +140,14 @@ foreach phase {0 1 2 3} {
 lassign [register_box {(^|\.)(rnd|out)_[^.]*$}] output_lx output_ly output_ux output_uy
 lassign [dict get $bands east] east_lx east_ly east_ux east_uy
 spread_spares output [list [list $east_lx [expr {$output_ly + 1.5}] $east_ux [expr {$output_uy - 1.5}]]] 2 4
-spread_spares bus [list [register_box {^u_ahb\.}]] 4 2
+
+# Keep the bus unit's groups inside the south band, because timing can pull a
+# synchronizer stage of the bus unit up toward the array
+lassign [register_box {^u_ahb\.}] bus_lx bus_ly bus_ux bus_uy
+lassign [dict get $bands south] south_lx south_ly south_ux south_uy
+set bus_box [list [expr {max($bus_lx, $south_lx)}] [expr {max($bus_ly, $south_ly)}] \
+    [expr {min($bus_ux, $south_ux)}] [expr {min($bus_uy, $south_uy)}]]
+spread_spares bus [list $bus_box] 4 2
 
 # Keep the spares and their ties out of every repair. The flip-flops stay
 # free, because the tree builder stops on a sink under dont_touch, and no

@@ -18,7 +18,7 @@ $(FINAL_DIR)/bwl_fir.lef: flow/notch_lef.py $(FINAL_DIR)/bwl_fir_box.lef $(FINAL
 
 # Constraints of a mode without the ports' driving cell, which
 # write_timing_model would count into every arc
-$(FINAL_DIR)/bwl_fir_%_views.sdc: constraints/bwl_fir_%.sdc
+$(FINAL_DIR)/bwl_fir_%_views.sdc: $(CONSTRAINTS_DIR)/bwl_fir_%.sdc
 	mkdir -p $(FINAL_DIR)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -58,12 +58,17 @@ $(FINAL_DIR)/bwl_fir_%.lib: flow/merge_models.py $(VIEW_WORK)/bwl_fir_%_late.lib
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(FINAL_DIR)/bwl_fir_$(mode)_views.sdc)
 
 # Set of views for chip integration, each read back once
+# Files carry the name of the grade (HANDOFF_NAME); the cell is bwl_fir in
+# every grade
 HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_NAME ?= bwl_fir
 READ_DIR = $(HANDOFF_DIR)/read_back
-HANDOFF_BUILT = bwl_fir.gds bwl_fir.lef bwl_fir.v bwl_fir.spef $(notdir $(VIEW_LIBS))
-HANDOFF_SDC = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),bwl_fir_$(mode)_$(corner).sdc))
+HANDOFF_BUILT = $(HANDOFF_NAME).gds $(HANDOFF_NAME).lef $(HANDOFF_NAME).v $(HANDOFF_NAME).spef \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_NAME)_$(mode)_$(corner).lib))
+HANDOFF_SDC = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_NAME)_$(mode)_$(corner).sdc))
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_BUILT) $(HANDOFF_SDC))
-HANDOFF_LIBS = $(addprefix $(HANDOFF_DIR)/,$(notdir $(VIEW_LIBS)))
+HANDOFF_LIBS = $(addprefix $(HANDOFF_DIR)/,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	$(HANDOFF_NAME)_$(mode)_$(corner).lib)))
 READ_LOGS = $(addprefix $(READ_DIR)/,abstract.log abstract_box.log gds.log gds_box.log \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),netlist_$(mode)_$(corner).log \
 	sdc_$(mode)_$(corner).log liberty_$(mode)_$(corner).log)) sdc_block.log)
@@ -77,32 +82,32 @@ handoff-views: $(HANDOFF_FILES) $(HANDOFF_DIR)/read_back.log $(HANDOFF_DIR)/inse
 # Written with the final DEF
 $(FINAL_DIR)/bwl_fir.v $(FINAL_DIR)/bwl_fir.spef: $(FINAL_DIR)/bwl_fir.def
 
-$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_BUILT)): $(HANDOFF_DIR)/%: $(FINAL_DIR)/%
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_BUILT)): $(HANDOFF_DIR)/$(HANDOFF_NAME)%: $(FINAL_DIR)/bwl_fir%
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
 # Reference pins of the port budgets, as each mode's constraints find them on
 # the hand-off netlist with one corner loaded, as sign-off times it
 SDC_REFERENCE_DIR = $(HANDOFF_DIR)/sdc_reference
-SDC_REFERENCE = flow/sdc_reference.tcl $(HANDOFF_DIR)/bwl_fir.v $(HANDOFF_DIR)/bwl_fir.spef
+SDC_REFERENCE = flow/sdc_reference.tcl $(HANDOFF_DIR)/$(HANDOFF_NAME).v $(HANDOFF_DIR)/$(HANDOFF_NAME).spef
 
 $(SDC_REFERENCE_DIR)/bwl_fir_func_%.csv: $(SDC_REFERENCE) $(FUNC_SDC)
 	mkdir -p $(SDC_REFERENCE_DIR)
 	$(call run_stage,flow/sdc_reference.tcl,sdc_reference_func_$*,FLOW_SDC=$(FUNC_SDC) VIEW_CORNER=$* \
-		READ_NETLIST=$(HANDOFF_DIR)/bwl_fir.v READ_SPEF=$(HANDOFF_DIR)/bwl_fir.spef SDC_REFERENCES=$@)
+		READ_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_NAME).v READ_SPEF=$(HANDOFF_DIR)/$(HANDOFF_NAME).spef SDC_REFERENCES=$@)
 
 $(SDC_REFERENCE_DIR)/bwl_fir_shift_%.csv: $(SDC_REFERENCE) $(SHIFT_SDC)
 	mkdir -p $(SDC_REFERENCE_DIR)
 	$(call run_stage,flow/sdc_reference.tcl,sdc_reference_shift_$*,FLOW_SDC=$(SHIFT_SDC) VIEW_CORNER=$* \
-		READ_NETLIST=$(HANDOFF_DIR)/bwl_fir.v READ_SPEF=$(HANDOFF_DIR)/bwl_fir.spef SDC_REFERENCES=$@)
+		READ_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_NAME).v READ_SPEF=$(HANDOFF_DIR)/$(HANDOFF_NAME).spef SDC_REFERENCES=$@)
 
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(SDC_REFERENCE_DIR)/bwl_fir_$(mode)_$(corner).csv))
 
 # Constraints of each mode and corner that need no file of the sign-off command
-$(HANDOFF_DIR)/bwl_fir_func_%.sdc: flow/handoff_sdc.py $(FUNC_SDC) $(SDC_REFERENCE_DIR)/bwl_fir_func_%.csv
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_func_%.sdc: flow/handoff_sdc.py $(FUNC_SDC) $(SDC_REFERENCE_DIR)/bwl_fir_func_%.csv
 	python3 flow/handoff_sdc.py $(FUNC_SDC) --references $(SDC_REFERENCE_DIR)/bwl_fir_func_$*.csv --corner $* --out $@
 
-$(HANDOFF_DIR)/bwl_fir_shift_%.sdc: flow/handoff_sdc.py $(SHIFT_SDC) $(SDC_REFERENCE_DIR)/bwl_fir_shift_%.csv
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_shift_%.sdc: flow/handoff_sdc.py $(SHIFT_SDC) $(SDC_REFERENCE_DIR)/bwl_fir_shift_%.csv
 	python3 flow/handoff_sdc.py $(SHIFT_SDC) --references $(SDC_REFERENCE_DIR)/bwl_fir_shift_$*.csv --corner $* --out $@
 
 # Run one read-back script in the layout tool, logged to the target:
@@ -122,8 +127,8 @@ $(READ_DIR)/tech_overlap.lef: $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 READ_ABSTRACT = READ_TECH=$(READ_DIR)/tech_overlap.lef READ_OUTLINE=$(FINAL_DIR)/bwl_fir_outline.json
 
-$(READ_DIR)/abstract.log: flow/abstract_check.tcl $(HANDOFF_DIR)/bwl_fir.lef $(READ_DIR)/tech_overlap.lef $(FINAL_DIR)/bwl_fir_outline.json
-	$(call read_back,flow/abstract_check.tcl,$(READ_ABSTRACT) READ_LEF=$(HANDOFF_DIR)/bwl_fir.lef)
+$(READ_DIR)/abstract.log: flow/abstract_check.tcl $(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(READ_DIR)/tech_overlap.lef $(FINAL_DIR)/bwl_fir_outline.json
+	$(call read_back,flow/abstract_check.tcl,$(READ_ABSTRACT) READ_LEF=$(HANDOFF_DIR)/$(HANDOFF_NAME).lef)
 
 # The check must fail on the layout tool's own abstract, the bounding box
 $(READ_DIR)/abstract_box.log: flow/abstract_check.tcl $(FINAL_DIR)/bwl_fir_box.lef $(READ_DIR)/tech_overlap.lef $(FINAL_DIR)/bwl_fir_outline.json
@@ -136,20 +141,20 @@ $(READ_DIR)/abstract_box.log: flow/abstract_check.tcl $(FINAL_DIR)/bwl_fir_box.l
 	{ cat $@.run; echo "read_back: abstract bwl_fir_box.lef: failed as it must, $$(grep -c 'abstract_check: FAIL' $@.run) faults"; } > $@
 	rm $@.run
 
-$(READ_DIR)/gds.log: scripts/gds_read.py $(HANDOFF_DIR)/bwl_fir.gds $(HANDOFF_DIR)/bwl_fir.lef $(FINAL_DIR)/bwl_fir_outline.json
+$(READ_DIR)/gds.log: scripts/gds_read.py $(HANDOFF_DIR)/$(HANDOFF_NAME).gds $(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(FINAL_DIR)/bwl_fir_outline.json
 	mkdir -p $(READ_DIR)
-	$(PYTHON_EXE) scripts/gds_read.py $(HANDOFF_DIR)/bwl_fir.gds --platform $(PLATFORM_DIR) --lef $(HANDOFF_DIR)/bwl_fir.lef \
+	$(PYTHON_EXE) scripts/gds_read.py $(HANDOFF_DIR)/$(HANDOFF_NAME).gds --platform $(PLATFORM_DIR) --lef $(HANDOFF_DIR)/$(HANDOFF_NAME).lef \
 		--outline $(FINAL_DIR)/bwl_fir_outline.json 2>&1 | tee $@
 
 # The check must fail on the GDS as the DEF alone gives it, whose boundary is
 # the bounding box
-$(READ_DIR)/gds_box.log: scripts/gds_read.py flow/merge_gds.py $(FINAL_DIR)/bwl_fir.def $(HANDOFF_DIR)/bwl_fir.lef \
+$(READ_DIR)/gds_box.log: scripts/gds_read.py flow/merge_gds.py $(FINAL_DIR)/bwl_fir.def $(HANDOFF_DIR)/$(HANDOFF_NAME).lef \
 		$(FINAL_DIR)/bwl_fir_outline.json
 	mkdir -p $(READ_DIR)
 	$(PYTHON_EXE) flow/merge_gds.py --platform $(PLATFORM_DIR) --def $(FINAL_DIR)/bwl_fir.def \
 		--out $(READ_DIR)/bwl_fir_box.gds > $@.run 2>&1
 	if $(PYTHON_EXE) scripts/gds_read.py $(READ_DIR)/bwl_fir_box.gds --platform $(PLATFORM_DIR) \
-			--lef $(HANDOFF_DIR)/bwl_fir.lef --outline $(FINAL_DIR)/bwl_fir_outline.json >> $@.run 2>&1; then \
+			--lef $(HANDOFF_DIR)/$(HANDOFF_NAME).lef --outline $(FINAL_DIR)/bwl_fir_outline.json >> $@.run 2>&1; then \
 		echo "views: FAIL: the GDS check passed the bounding-box boundary (see $@.run)"; exit 1; \
 	fi
 	grep -q 'gds_read: FAIL: the boundary on' $@.run
@@ -159,8 +164,8 @@ $(READ_DIR)/gds_box.log: scripts/gds_read.py flow/merge_gds.py $(FINAL_DIR)/bwl_
 # Netlist and parasitics under each mode's own constraints, one corner a
 # session, then under the hand-off constraints with every source refused.
 # Both must give the same slacks.
-READ_NETLIST = READ_NETLIST=$(HANDOFF_DIR)/bwl_fir.v READ_SPEF=$(HANDOFF_DIR)/bwl_fir.spef
-READ_NETLIST_FILES = flow/netlist_read.tcl $(HANDOFF_DIR)/bwl_fir.v $(HANDOFF_DIR)/bwl_fir.spef
+READ_NETLIST = READ_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_NAME).v READ_SPEF=$(HANDOFF_DIR)/$(HANDOFF_NAME).spef
+READ_NETLIST_FILES = flow/netlist_read.tcl $(HANDOFF_DIR)/$(HANDOFF_NAME).v $(HANDOFF_DIR)/$(HANDOFF_NAME).spef
 
 $(READ_DIR)/netlist_func_%.log: $(READ_NETLIST_FILES) $(FUNC_SDC)
 	$(call read_back,flow/netlist_read.tcl,$(READ_NETLIST) FLOW_SDC=$(FUNC_SDC) VIEW_CORNER=$* \
@@ -170,12 +175,12 @@ $(READ_DIR)/netlist_shift_%.log: $(READ_NETLIST_FILES) $(SHIFT_SDC)
 	$(call read_back,flow/netlist_read.tcl,$(READ_NETLIST) FLOW_SDC=$(SHIFT_SDC) VIEW_CORNER=$* \
 		READ_SLACKS=$(READ_DIR)/slack_shift_$*.txt)
 
-$(READ_DIR)/sdc_func_%.log: $(READ_NETLIST_FILES) $(HANDOFF_DIR)/bwl_fir_func_%.sdc $(READ_DIR)/netlist_func_%.log
-	$(call read_back,flow/netlist_read.tcl,$(READ_NETLIST) FLOW_SDC=$(HANDOFF_DIR)/bwl_fir_func_$*.sdc VIEW_CORNER=$* \
+$(READ_DIR)/sdc_func_%.log: $(READ_NETLIST_FILES) $(HANDOFF_DIR)/$(HANDOFF_NAME)_func_%.sdc $(READ_DIR)/netlist_func_%.log
+	$(call read_back,flow/netlist_read.tcl,$(READ_NETLIST) FLOW_SDC=$(HANDOFF_DIR)/$(HANDOFF_NAME)_func_$*.sdc VIEW_CORNER=$* \
 		READ_STANDALONE=1 READ_AGAINST=$(READ_DIR)/slack_func_$*.txt)
 
-$(READ_DIR)/sdc_shift_%.log: $(READ_NETLIST_FILES) $(HANDOFF_DIR)/bwl_fir_shift_%.sdc $(READ_DIR)/netlist_shift_%.log
-	$(call read_back,flow/netlist_read.tcl,$(READ_NETLIST) FLOW_SDC=$(HANDOFF_DIR)/bwl_fir_shift_$*.sdc VIEW_CORNER=$* \
+$(READ_DIR)/sdc_shift_%.log: $(READ_NETLIST_FILES) $(HANDOFF_DIR)/$(HANDOFF_NAME)_shift_%.sdc $(READ_DIR)/netlist_shift_%.log
+	$(call read_back,flow/netlist_read.tcl,$(READ_NETLIST) FLOW_SDC=$(HANDOFF_DIR)/$(HANDOFF_NAME)_shift_$*.sdc VIEW_CORNER=$* \
 		READ_STANDALONE=1 READ_AGAINST=$(READ_DIR)/slack_shift_$*.txt)
 
 # The same session must stop on the block's own constraints, which source
@@ -192,14 +197,14 @@ $(READ_DIR)/sdc_block.log: $(READ_NETLIST_FILES) $(FUNC_SDC) $(READ_DIR)/netlist
 
 # Each model in a wrapper, with the abstract; the functional ones also give
 # the port timing that the top sees
-READ_MODEL = flow/liberty_read.tcl flow/port_timing.tcl $(HANDOFF_DIR)/bwl_fir.lef $(READ_DIR)/tech_overlap.lef
+READ_MODEL = flow/liberty_read.tcl flow/port_timing.tcl $(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(READ_DIR)/tech_overlap.lef
 
-$(READ_DIR)/liberty_func_%.log: $(HANDOFF_DIR)/bwl_fir_func_%.lib $(READ_MODEL) $(HANDOFF_DIR)/bwl_fir_func_%.sdc
-	$(call read_back,flow/liberty_read.tcl,$(READ_ABSTRACT) READ_LEF=$(HANDOFF_DIR)/bwl_fir.lef READ_LIBERTY=$< \
-		READ_SDC=$(HANDOFF_DIR)/bwl_fir_func_$*.sdc VIEW_MODE=func VIEW_CORNER=$* VIEW_TABLE_DIR=$(READ_DIR))
+$(READ_DIR)/liberty_func_%.log: $(HANDOFF_DIR)/$(HANDOFF_NAME)_func_%.lib $(READ_MODEL) $(HANDOFF_DIR)/$(HANDOFF_NAME)_func_%.sdc
+	$(call read_back,flow/liberty_read.tcl,$(READ_ABSTRACT) READ_LEF=$(HANDOFF_DIR)/$(HANDOFF_NAME).lef READ_LIBERTY=$< \
+		READ_SDC=$(HANDOFF_DIR)/$(HANDOFF_NAME)_func_$*.sdc VIEW_MODE=func VIEW_CORNER=$* VIEW_TABLE_DIR=$(READ_DIR))
 
-$(READ_DIR)/liberty_shift_%.log: $(HANDOFF_DIR)/bwl_fir_shift_%.lib $(READ_MODEL)
-	$(call read_back,flow/liberty_read.tcl,$(READ_ABSTRACT) READ_LEF=$(HANDOFF_DIR)/bwl_fir.lef READ_LIBERTY=$< \
+$(READ_DIR)/liberty_shift_%.log: $(HANDOFF_DIR)/$(HANDOFF_NAME)_shift_%.lib $(READ_MODEL)
+	$(call read_back,flow/liberty_read.tcl,$(READ_ABSTRACT) READ_LEF=$(HANDOFF_DIR)/$(HANDOFF_NAME).lef READ_LIBERTY=$< \
 		VIEW_MODE=shift VIEW_CORNER=$* VIEW_TABLE_DIR=$(READ_DIR))
 
 # Clock insertion and port timing of the routed block, one corner a session,

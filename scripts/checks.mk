@@ -8,6 +8,7 @@ CHECK_SPEF ?= $(CHECK_LAYOUT)/bwl_fir.spef
 CHECK_CHAINS ?= $(FLOW_DIR)/8_final.json
 CHECK_SDC ?= $(FUNC_SDC)
 RESET_RTL ?= $(RTL)
+STAGE_MARGIN ?= 47
 
 .PHONY: own-checks own-checks-bad stage-table slvt-share scan-shift reset-four-state prove-mutant bench-taps
 
@@ -21,7 +22,7 @@ $(CHECK_DIR)/stage_slack.csv: flow/stage_slack.tcl $(CHECK_DEF) $(CHECK_SPEF) $(
 		STAGE_TABLE=$@ $(PNR) flow/stage_slack.tcl 2>&1 | tee $(CHECK_DIR)/stage_slack.log
 
 stage-table: $(CHECK_DIR)/stage_slack.csv
-	python3 scripts/stage_table.py $< --rst $(CHECK_DIR)/stage_table.rst
+	python3 scripts/stage_table.py $< --margin $(STAGE_MARGIN) --rst $(CHECK_DIR)/stage_table.rst
 
 # SLVT share of the final layout
 slvt-share: $(CHECK_DEF)

@@ -26,7 +26,8 @@ ROWS = [
 OPTIONAL = {"other"}
 
 # Setup slack that every row keeps at SS, 5% of the 941 ps period, which the
-# specification's timing budget holds back for the chip
+# specification's timing budget holds back for the chip; --margin gives
+# another grade's (40 ps, 5% of 800 ps, at 1.25 GHz)
 MARGIN_PS = 47.0
 HEADER = ["group", "endpoints", "unconstrained", "worst_ps", "endpoint", "startpoint"]
 
@@ -74,6 +75,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("table", help="CSV written by the stage slack step of the layout flow")
     parser.add_argument("--rst", help="also write the rST table to this file")
+    parser.add_argument("--margin", type=float, default=MARGIN_PS, help="setup margin in ps (default 47)")
     arguments = parser.parse_args()
 
     print(f"stage_table: reading {arguments.table}")
@@ -97,8 +99,8 @@ def main():
                 problems.append(f"{title} match no timed endpoint")
             body.append([title, str(timed), "none", ""])
             continue
-        if row["worst"] < MARGIN_PS:
-            problems.append(f"{title} keep {row['worst']:.1f} ps, under the margin of {MARGIN_PS:.0f} ps "
+        if row["worst"] < arguments.margin:
+            problems.append(f"{title} keep {row['worst']:.1f} ps, under the margin of {arguments.margin:.0f} ps "
                             f"({row['start']} to {row['endpoint']})")
         body.append([title, str(timed), f"{row['worst']:.1f}", f"{row['start']} to {row['endpoint']}"])
         print(f"stage_table: {title}: {timed} endpoints, worst {row['worst']:.1f} ps")
@@ -118,7 +120,7 @@ def main():
         print(f"stage_table: FAIL: {len(problems)} problems")
         return 1
     worst = min(rows[group]["worst"] for group, _ in ROWS if rows[group]["worst"] is not None)
-    print(f"stage_table: PASS: every stage and path keeps the margin of {MARGIN_PS:.0f} ps at SS, "
+    print(f"stage_table: PASS: every stage and path keeps the margin of {arguments.margin:.0f} ps at SS, "
           f"worst {worst:.1f} ps")
     return 0
 

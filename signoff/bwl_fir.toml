@@ -1,4 +1,4 @@
-include = ["signoff/bwl_fir.limits.toml", "signoff/bwl_fir_common.toml"]
+include = ["signoff/bwl_fir.limits.toml", "signoff/bwl_fir_release11.toml", "signoff/bwl_fir_common.toml"]
 design = "design.json"
 
 # Layout outputs; a copy of a run elsewhere is judged with -D final=FOLDER -D synth=FOLDER

@@ -1,4 +1,4 @@
-include = ["signoff/bwl_fir.limits.toml", "signoff/bwl_fir_common.toml"]
+include = ["signoff/bwl_fir.limits.toml", "signoff/bwl_fir_release11.toml", "signoff/bwl_fir_common.toml"]
 design = "build/eco1/design.json"
 
 # Patched copy, its synthesis and the ECO's layout; release 1.1's layout is the start
