@@ -4,11 +4,23 @@ BUILD ?= build
 TAPS ?= 20
 THREADS ?= 4
 
+# Folder of the runs of sign-off and equivalence; a grade sets its own
+RUN_DIR ?= $(BUILD)
+
+# The 1.25 GHz grade's settings come before every rule, in the grade's own
+# make (g1250/grade.mk)
+GRADE ?=
+ifeq ($(GRADE),1250)
+include g1250/settings.mk
+else ifneq ($(GRADE),)
+$(error GRADE=$(GRADE) is not a grade of this block; only 1250 is)
+endif
+
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-CONFIG = signoff/bwl_fir.toml
+CONFIG ?= signoff/bwl_fir.toml
 
 include tools/tools.mk
 
@@ -19,10 +31,10 @@ include tools/tools.mk
 synth: $(SYNTH_NETLIST)
 
 equiv-synth: $(SYNTH_NETLIST)
-	$(call prove_equivalence,$(SYNTH_NETLIST),$(BUILD)/equiv_synth)
+	$(call prove_equivalence,$(SYNTH_NETLIST),$(RUN_DIR)/equiv_synth)
 
 early-synth: $(SYNTH_NETLIST)
-	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/so_early_synth
+	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out $(RUN_DIR)/so_early_synth
 
 # Testbench and mutants on the RTL
 bench:
@@ -36,28 +48,32 @@ function-checks:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/so_function
 
 # Checks on every landing, the layout through global placement included,
-# and the testbench, coverage and mutants of the ECO's patched copy
-ci: tools-present function-checks eco-function-checks equiv-synth early-synth ci-flow
+# the testbench, coverage and mutants of the ECO's patched copy, and the
+# 1.25 GHz grade's testbench, synthesis and layout through placement
+ci: tools-present function-checks eco-function-checks equiv-synth early-synth ci-flow g1250-ci
 
 # Layout stages, filled in by flow/flow.mk
 -include flow/flow.mk
 
-# Whole sign-off from the netlist to GDS of release 1.1 and of its ECO: for
-# each, the sign-off command, the project's own checks and the read-back of
-# the hand-off views, and for the ECO the equivalence proofs, both
-# testbenches on both netlists and the mask comparison. These run even when
-# one fails, so every miss is reported in one pass. SIGNOFF_FLAGS=--release
-# applies the release bars.
+# Whole sign-off from the netlist to GDS of release 1.1, of its ECO and of
+# the 1.25 GHz grade: for each, the sign-off command, the project's own
+# checks and the read-back of the hand-off views, for the ECO the
+# equivalence proofs, both testbenches on both netlists and the mask
+# comparison, and for release 1.1 and the ECO the DEFs of their release runs.
+# These run even when one fails, so every miss is reported in one pass.
+# SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-signoff: final views eco-copy eco-synth eco eco-views
+signoff: final views eco-copy eco-synth eco eco-views g1250-views
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bwl_fir || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff-views || status=1; \
-	$(MAKE) release-def || status=1; \
+	$(MAKE) release-def release12-def || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bwl_fir_eco1 || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	signoff run $(G1250_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bwl_fir_1250 || status=1; \
+	$(MAKE) g1250-checks || status=1; \
 	exit $$status
 
 # Views for chip integration, each read back once (flow/views.mk)
@@ -73,3 +89,6 @@ endif
 
 # Change request 1 on the routed database of release 1.1
 -include eco/eco.mk
+
+# Speed grade at 1.25 GHz
+-include g1250/grade.mk
