@@ -96,6 +96,32 @@ for {set round 1} {$round <= 5 && [worst_slack -max] < $margin} {incr round} {
     }
     puts "flow: power recovery round $round took back $restored swaps on paths under the margin"
 }
+
+# Take back the swaps whose outputs break the library's slew limit, because
+# a slower flavour drives the same wire with a slower edge
+set slew_report $out/reports/7_power.slew.rpt
+for {set round 1} {$round <= 5} {incr round} {
+    report_check_types -max_slew -violators > $slew_report
+    set violators {}
+    foreach line [split [read [set channel [open $slew_report]]][close $channel] \n] {
+        if {[regexp {^(\S+)/[^/\s]+\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            lappend violators $name
+        }
+    }
+    set restored 0
+    foreach name $violators {
+        if {[dict exists $swapped $name]} {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $swapped $name]] 0]
+            dict unset swapped $name
+            incr restored
+        }
+    }
+    puts "flow: power recovery slew round $round, [llength $violators] pins over the slew limit, $restored swaps taken back"
+    if {$restored == 0} {
+        break
+    }
+}
+
 set end_slack [worst_slack -max]
 puts [format "flow: %d cells swapped to a slower flavour, %d kept; worst setup %.1f ps at SS" \
     [dict size $swapped] $kept $end_slack]
