@@ -166,7 +166,9 @@ placed-picture: $(FLOW_DIR)/5_place.def
 	convert $(FLOW_DIR)/placed_full.png $(call SPARE_MARKS,$(FLOW_DIR)/placed_full.png.marks) -resize 640x -colors 32 PNG8:runs/placed.png
 
 # Picture of the routed design for the README
+FINAL_PICTURE ?= runs/final.png
+
 final-picture: $(FINAL_DIR)/bwl_fir.def
 	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/final_full.png PICTURE_WIDTH=1200 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_LOGS)/final_picture.log 2>&1
-	convert $(FLOW_DIR)/final_full.png $(call SPARE_MARKS,$(FLOW_DIR)/final_full.png.marks) -resize 640x -colors 32 PNG8:runs/final.png
+	convert $(FLOW_DIR)/final_full.png $(call SPARE_MARKS,$(FLOW_DIR)/final_full.png.marks) -resize 640x -colors 32 PNG8:$(FINAL_PICTURE)

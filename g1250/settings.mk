@@ -33,3 +33,6 @@ STAGE_MARGIN := 40
 
 # Hand-off files named for the grade
 HANDOFF_NAME := bwl_fir_1250
+
+# Picture of the grade's routed layout
+FINAL_PICTURE := runs/final_1250.png
