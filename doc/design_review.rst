@@ -11,7 +11,9 @@ come from a reading of the signed-off design against the outline limit and the
 needs of chip integration, and RR-10 to RR-13 from a reading of release 1.0's
 hand-off set and hold ECO. Rows E-1 to E-4 come from a review of the plan of
 the symmetric clamp (release 1.2), and T-1 from a reading of release 1.1's
-documents against a fresh clone. Each was then shown by the run or table named
+documents against a fresh clone. Rows S-1 to S-4 come from a review of the
+plan of the 1.25 GHz grade (release 1.3) against the requirements and the
+testbench's clock code. Each was then shown by the run or table named
 in its last column.
 
 A testbench run is named by the plusargs with which the bench starts it. All
@@ -438,6 +440,56 @@ outline.
        releases in the README, and no document names a tag.
      - the README's table of releases, and a search of the documents for tag
        names
+   * - S-1
+     - A power bound of 10.47 mW (release 1.0's 2.094 pJ a sample at 5 GS/s)
+       has no headroom. Release 1.1 at 1.25 GHz would take 9.91 mW, the grade
+       gives back about 0.56 mW of 1.1's RVT swaps in the logic, and synthesis
+       at 800 ps, SLVT cells and the clamp add more, so the grade was likely
+       to miss a locked goal by hundredths of a mW.
+     - high
+     - The bound is 11.0 mW, 10.47 mW with 5% for the faster cells, and power
+       recovery swaps cells to RVT down to 43 ps (the 40 ps margin and 3 ps
+       for the hold ECO). The figure against 10.47 mW is reported too.
+     - ``goals`` of the grade's sign-off run (9.95 mW in ``so_g1250_rec``), and the power table
+       by group in ``runs/layout_g1250.rst``
+   * - S-2
+     - A grade that shared release 1.2's copy in ``build/eco1/`` would take
+       any RTL fix of its own into 1.2's RTL, synthesis and equivalence proof,
+       so 1.2 would no longer be the released design.
+     - high
+     - The grade has its own copy in ``build/g1250/``, made from release
+       1.1's sources with the patches of ``eco/`` and then those of
+       ``g1250/``. An RTL change of the grade would go into ``g1250/`` alone
+       and keep the 7-cycle latency. None was needed. The final DEFs of
+       release 1.1 and of the ECO are compared with the checksums of their
+       release runs.
+     - ``make release-def release12-def`` in ``make signoff``, the ECO's
+       sign-off run, and the grade's ``rtl`` and ``equiv`` checks (``so_g1250_rec``)
+   * - S-3
+     - At 800 ps and 4 ns the testbench's clocks are exactly 5:1, so within
+       one run every ``hclk`` edge falls at the same point of the ``clk``
+       cycle. With release 1.2's seeds the runs see only three phases (331.5,
+       377.5 and 754.5 ps), none in the first third of the cycle, and no run
+       withdraws an armed request by a reset.
+     - medium
+     - The grade's runs take seeds that put ``hclk`` at twelve phases, at
+       least one in every 100 ps of the cycle. The specification lists the
+       alignments of a switch request with a marked block and the runs that
+       reach each. All are reached, two of them by one run alone.
+     - ``make g1250-alignments`` (every alignment reached by some run), and
+       ``make g1250-alignments-bad``, which must fail with one seed in every
+       run
+   * - S-4
+     - The lock held the testbench, the cases and the testbench patch but not
+       ``model/``, from which the copy's cases are written again, nor the
+       grade's period. A wrong model, or a JSON left at 941 ps (activity at
+       0.85 of the true rate), would pass every locked file.
+     - medium
+     - ``model/`` is locked with the testbench, the IR drop bound is a locked
+       goal of the grade, and the grade's patch sets 0.800 ns. The run record
+       shows the period at which the workload ran.
+     - ``lock`` of every sign-off run, and the workload's log in the grade's
+       sign-off run (``clk period 0.800 ns`` in ``so_g1250_rec``)
 
 Mutants that survive
 --------------------

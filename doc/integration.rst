@@ -22,6 +22,11 @@ under the release bars, with every goal met, the project's own checks passing
 and every view read back. ``signoff/pending`` is empty. The README names the
 same commit and run, and both documents change together.
 
+The views of the 1.25 GHz grade, release 1.3, are in section `Release 1.3:
+the 1.25 GHz grade`_. Its recorded sign-off run ``so_g1250_rec`` gave SIGNOFF
+PASS with every goal met, and its views were read back. It is not yet
+released.
+
 The sections below describe the views of release 1.1, commit ``6ee9b15``,
 built by ``make handoff`` and signed off in run ``so_release11``, and they hold
 for release 1.2 as well, apart from the differences listed under `Release
@@ -1073,3 +1078,139 @@ abstract and the four models are committed under ``views/eco1/``.
 Use the views of one release together, and do not mix them with those of
 release 1.1. Because the LEF, the outline and the pins are the same, the
 chip's floorplan and routing to the block stay as they are.
+
+Release 1.3: the 1.25 GHz grade
+-------------------------------
+
+Release 1.3 is a second grade of the block for a 5 GS/s ADC, with ``clk`` at
+800 ps and ``hclk`` at 4 ns. Its function is release 1.2's, the clamp to
+-2047 .. 2047 included, and its latency, throughput, register map, pins and
+outline are those of release 1.1, so the chip's floorplan, pin access, grid
+and routing to the block take either grade unchanged. Use the views of one
+grade for all four channels. The grade was laid out anew from the same
+scripts, so its cells, wires and timing differ from release 1.1's everywhere
+inside the outline (``runs/layout_g1250.rst``).
+
+Views of the grade
+~~~~~~~~~~~~~~~~~~
+
+``make g1250-handoff`` writes the grade's set into ``build/g1250/handoff/``
+and reads each view back as for release 1.1. The files carry the grade's name
+(``bwl_fir_1250.gds``, ``bwl_fir_1250.lef``, ``bwl_fir_1250_func_ss.lib`` and
+so on), while the cell in every view is ``bwl_fir``, so that the chip's
+netlist does not change with the grade. The Liberty libraries keep release
+1.1's library names, so do not load both grades' models in one session. The
+abstract and the four models are committed under ``views/g1250/``.
+
+.. list-table:: Views of the 1.25 GHz grade against release 1.1
+   :header-rows: 1
+
+   * - View
+     - Against release 1.1
+   * - ``bwl_fir_1250.lef``
+     - the same, byte for byte: outline, notch, pins, pin layers and order,
+       supply pins on M9 and obstructions (``make g1250-lef-compare`` also
+       compares outline and pins shape by shape)
+   * - ``bwl_fir_1250.gds``
+     - the same boundary, pins, labels, M8/M9 grid and SRAM places; every
+       cell and wire inside is the grade's own
+   * - ``bwl_fir_1250.v``, ``bwl_fir_1250.spef``
+     - the grade's netlist (24,771 instances) and its parasitics
+   * - SDC of each mode and corner
+     - ``clk`` at 800 ps, and the bounds of ``rst_n``, the switch request and
+       the acknowledge at 800 ps; every other constraint as release 1.1's
+   * - Liberty of both modes at SS and FF
+     - the grade's arcs, below
+
+Port timing of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models give the arcs below, worst over each group (``make
+g1250-handoff``, run ``g1250_c``). The block's own timing of the same ports
+agrees within 2 ps but for the exceptions of release 1.1 (``rst_n``, and the
+earliest clock to output of ``hrdata[8]``).
+
+.. list-table:: Port arcs of the models at SS, in ps
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - Release 1.1
+     - Grade
+   * - ``adc_*``
+     - setup
+     - 81.3
+     - 35.2
+   * - ``adc_*``
+     - hold
+     - 84.7
+     - 132.1
+   * - ``out_*``
+     - clock to output, max
+     - 403.2
+     - 428.8
+   * - ``out_*``
+     - clock to output, min
+     - 296.8
+     - 287.9
+   * - bus inputs
+     - setup
+     - 457.4
+     - 431.4
+   * - bus outputs
+     - clock to output, max
+     - 939.8
+     - 1,000.1
+
+At 800 ps the ADC word may arrive up to 375 ps after the mean clock arrival
+and the output is due 470 ps before the next edge, as at 941 ps. The block
+keeps 77.1 ps on its worst ADC path and 44.5 ps on its worst output path at
+SS, at or above the 40 ps margin. The port registers lie within 12.0 ps of the
+mean clock arrival (sign-off run ``so_g1250_rec``).
+
+Clock insertion of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Insertion delay of the routed grade, earliest to latest, in ps
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - SS, release 1.1
+     - SS, grade
+     - FF, release 1.1
+     - FF, grade
+   * - ``clk``
+     - 3,255 registers
+     - 144.8 to 186.1
+     - 171.3 to 205.0
+     - 86.9 to 110.8
+     - 101.4 to 123.0
+   * - ``hclk``
+     - 188 registers
+     - 114.5 to 138.1
+     - 182.2 to 206.6
+     - 63.4 to 75.0
+     - 99.8 to 111.2
+   * - ``hclk``
+     - 5 SRAMs
+     - 138.3 to 147.2
+     - 178.7 to 209.1
+     - 70.9 to 77.5
+     - 94.2 to 111.7
+
+The grade's trees are later than release 1.1's, the ``hclk`` tree by about
+70 ps at SS. Balance the four instances and the chip's registers that talk to
+them with the grade's figures, from the models' clock tree paths.
+
+Power and IR drop of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the workload at 1.25 GHz the grade takes 21.46 mW (run ``so_g1250_rec``):
+the SRAMs' assumed 11.51 mW, as in release 1.1, and 9.95 mW in standard cells,
+of which 4.80 mW are flip-flops, 3.01 mW logic and 2.13 mW the clock trees.
+That is 1.99 pJ a sample, against 1.98 pJ in release 1.1 and 2.09 pJ in
+release 1.0. The block's static drop is 0.71% on ``VDD`` and 0.59% on
+``VSS``, fed at its M9 pins, so the chip's grid keeps 2% of the 3% budget as
+for release 1.1. Each instance takes 1.5 mW more than release 1.1's 19.9 mW
+at 1.0625 GHz.

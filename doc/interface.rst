@@ -30,7 +30,7 @@ Ports are listed in the order of the module header.
      -
      - south
      -
-     - sample clock, 0.941 ns
+     - sample clock, 0.941 ns (0.800 ns in the 1.25 GHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -528,3 +528,16 @@ clocked by ``clk`` and chain 7 by ``hclk``. The chain lengths and polarities of
 the released layout are given in *Integration notes*, section
 "Scan". A scan test destroys the register state and can write the SRAMs, so a
 power-up reset and a reload of the coefficients must follow it.
+
+Speed grade at 1.25 GHz
+-----------------------
+
+Release 1.3 is a second grade of the block with ``clk`` at 800 ps. Its ports,
+pins, register map and function are those of release 1.2, the clamp included,
+and every figure in this document holds for it in ``clk`` and ``hclk`` edges.
+Only the time per ``clk`` edge changes. The deskew block and acquisition
+memory keep the absolute delays outside the block, so at 800 ps the ADC word
+must arrive at most 375 ps after the block's mean clock arrival, as at
+941 ps, and the filtered word leaves the block in time for the receiver's
+470 ps. ``hclk`` stays at 4 ns, so a switch request reaches the ``clk``
+domain in the same two ``clk`` edges, now 1.6 ns.

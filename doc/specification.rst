@@ -11,6 +11,8 @@ approximations of Bessel-Thomson, are kept in SRAM. You select a response
 through an AHB-Lite register port, and the filter switches to it on a marked
 block boundary without a change of latency. The filter is hardened once as one
 flat ASAP7 block, and the chip contains four instances of it, one per channel.
+A second speed grade of the same block runs ``clk`` at 1.25 GHz for a
+5 GS/s ADC (section `Speed grade at 1.25 GHz`_).
 
 What is seen at the ports and registers, cycle by cycle, is given in
 *Bandwidth-limit filter interface*.
@@ -1010,6 +1012,319 @@ The used spares, their tie cells and tie nets carry ``dont_touch`` again
 after the change, and the spares of the array and of the bus unit are not
 touched. A later change near the outputs has the output stage's inverters,
 buffers and flip-flops, and otherwise the array's 30 groups.
+
+Speed grade at 1.25 GHz
+-----------------------
+
+Release 1.3 is a second speed grade of the block for a 5 GS/s ADC, with
+``clk`` at 800 ps (1.25 GHz). It has release 1.2's function, the clamp to
+-2047 .. 2047 included, the same 7-cycle latency and 4 samples a cycle, and
+release 1.1's outline, pins, pin layers and order, supply pins and M8/M9 grid,
+so that the chip's floorplan takes either grade unchanged. Its recorded
+sign-off run is ``so_g1250_rec``.
+
+Sources
+~~~~~~~
+
+The grade has a copy of its own in ``build/g1250/``. ``make g1250-copy``
+takes release 1.1's ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and
+``design.json``, applies the patches of ``eco/`` and then those of
+``g1250/``, and lets the patched model write the cases again. The grade's
+patches set ``clk`` to 0.800 ns in the copy's JSON, name the copy's files,
+give the bench runs their seeds, and set the clock and the bounds of one
+sample period to 800 ps in the copy's constraints. The RTL of the grade is
+release 1.2's, and no RTL change was needed. An RTL change of the grade would
+go into ``g1250/`` alone, keep the 7-cycle latency, and need a routed report
+that shows the path cannot close in layout. Neither release 1.1 nor the ECO
+reads the grade's copy, and ``make release-def release12-def`` shows that
+their final DEFs stay those of runs ``so_release11`` and ``so_release12``
+byte for byte.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``hclk``
+     - Uncertainty (setup, hold)
+   * - ``func``
+     - 0.800 ns
+     - 4.0 ns
+     - 28 ps, 8 ps
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 28 ps, 8 ps
+
+The deskew block, the memory controller and the wires to them do not change,
+so the grade keeps the absolute delays outside the block of the 1.0625 GHz
+grade. Of the 800 ps, 425 ps are left in the block for the ADC path and
+330 ps for the output path. The wires of ``rst_n``, of the switch request and
+of the acknowledge, each bounded to one sample period, are bounded to 800 ps.
+The shadow registers keep their 4.0 ns bound, which leaves at least 1.6 ns,
+two ``clk`` cycles, of margin. Every other exception is release 1.1's, with
+the same reason.
+
+.. list-table:: Budgets of the 1.25 GHz grade at SS
+   :header-rows: 1
+
+   * - Path
+     - Period (ps)
+     - Outside delay (ps)
+     - Budget (ps)
+     - Path delay at 5% derate (ps)
+   * - ``adc_*`` to ``in`` registers
+     - 800
+     - 375
+     - 397
+     - 378
+   * - ``out`` registers to ``out_*``
+     - 800
+     - 470
+     - 302
+     - 288
+   * - register to register, each stage
+     - 800
+     - none
+     - 772
+     - 735
+   * - AHB inputs and outputs
+     - 4000
+     - 1800
+     - 2172
+     - 2068
+   * - every port in shift mode
+     - 10000
+     - 3000
+     - 6972
+     - 6640
+
+Every path keeps a setup margin of 40 ps at SS, 5% of the 800 ps period, for
+the same reasons as the 47 ps of the 1.0625 GHz grade. It applies to every row
+of the stage table and to the sign-off run's setup slack. The layout aims
+setup repair at 60 ps after the clock tree and at 43 ps after global routing,
+and power recovery gives back only the slack above 43 ps (the margin and 3 ps
+for the hold ECO's buffers).
+
+Release 1.1's output registers are RVT, which would leave the ``out_*`` ports
+about 46 ps at 800 ps. The grade's output registers therefore take the LVT
+scan twin, and every other scan flip-flop stays RVT. The stage paths start
+from LVT, as synthesis gives them, and power recovery swaps to RVT only the
+cells whose paths keep 43 ps. SLVT cells may be at most 32% of all cells.
+
+Power
+~~~~~
+
+Release 1.0's standard cells took 8.90 mW at 4.25 GS/s, which is 2.094 pJ a
+sample, or 10.47 mW at 5 GS/s. The grade gives back most of release 1.1's RVT
+swaps in the logic (about 0.56 mW at 1.25 GHz), and synthesis at 800 ps, SLVT
+cells and the clamp add to that, so the bound on the standard cells' power in
+the workload is 11.0 mW, 10.47 mW with 5% for the faster cells. The run record
+reports the figure against 10.47 mW as well. The static IR drop of the block
+stays at most 1%, because the SRAMs' assumed power does not change and the
+standard cells' part scales from 0.60% to about 0.7%.
+
+Testbench at 800 ps
+~~~~~~~~~~~~~~~~~~~
+
+The grade's bench runs are release 1.2's twelve runs at 0.800 ns. At 800 ps
+and 4 ns the testbench's clocks are exactly 5:1, so within one run every
+``hclk`` edge falls at the same point of the ``clk`` cycle. The testbench
+raises ``clk`` first at 1.0 ns and ``hclk`` at
+1.0005 + ((seed x 377) mod 3900) / 1000 ns, so the ``hclk`` phase of a run,
+from a rising ``clk`` edge to the next rising ``hclk`` edge, is
+((seed x 377) mod 3900) mod 800 + 0.5 ps. The grade's runs take seeds that put
+that phase at twelve points, at least one in every 100 ps of the cycle. The
+testbench's bus events fall 100, 200, 300 and 400 ps into the ``clk`` cycle,
+so their order against the stream changes every 100 ps of phase.
+
+.. list-table:: Seeds and ``hclk`` phase of the grade's runs
+   :header-rows: 1
+
+   * - Run
+     - Plusargs
+     - ``hclk`` phase (ps)
+   * - 1
+     - ``+test=workload``
+     - 377.5
+   * - 2
+     - ``+test=responses +seed=25``
+     - 25.5
+   * - 3
+     - ``+test=directed +seed=36``
+     - 272.5
+   * - 4
+     - ``+test=collisions +seed=24``
+     - 448.5
+   * - 5
+     - ``+test=clk_reset +seed=209``
+     - 793.5
+   * - 6
+     - ``+test=reset_edges +seed=10``
+     - 570.5
+   * - 7
+     - ``+test=bus_reset +seed=37``
+     - 649.5
+   * - 8
+     - ``+test=power_up +seed=15``
+     - 155.5
+   * - 9
+     - ``+test=random +seed=4``
+     - 708.5
+   * - 10
+     - ``+test=random +seed=47``
+     - 519.5
+   * - 11
+     - ``+test=random +seed=79``
+     - 83.5
+   * - 12
+     - ``+test=clamp +seed=73``
+     - 221.5
+
+The workload run keeps no seed, so its stream, and the power taken from its
+activity, are those of release 1.2 at the faster clock. A new seed also draws
+new stream data, bus values and test steps, and the directed run still checks
+against its expected file.
+
+A switch is armed at the ``clk`` edge at which the synchronized request rises,
+or at which a sample clock reset ends while it is high. It takes effect at the
+edge at which the first valid marked word after arming enters ``pre``.
+
+.. list-table:: Alignments of a switch request with a marked block
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Alignment
+     - Case
+     - Runs that reach it
+   * - at arming
+     - a valid marked word enters ``pre`` at the arming edge and keeps the
+       old response
+     - 2, 4 to 11
+   * - next edge
+     - the switch takes effect one edge after arming, the earliest it can
+     - 2, 4 to 7, 9 to 12
+   * - second edge
+     - the switch takes effect two edges after arming
+     - 2, 5 to 11
+   * - later
+     - the switch waits three edges or more, over unmarked or invalid words
+     - 1 to 12
+   * - invalid marker
+     - a marked word with ``adc_valid`` low is passed over while armed
+     - 2 to 5, 9 to 11
+   * - during acknowledge
+     - a valid marked word arrives while the acknowledge and the request are
+       both high, and must not switch again
+     - 2 to 12
+   * - acknowledge at the last edge
+     - the switch takes effect on the last ``clk`` edge before a rising
+       ``hclk`` edge, so the acknowledge has only the phase to cross
+     - 2, 3, 5 to 12
+   * - after reset
+     - a sample clock reset ends while the request is high, and the restore
+       takes a marked word
+     - 5
+   * - withdrawn
+     - a sample clock reset ends an armed request before any marked word
+     - 8
+
+``make g1250-alignments`` runs every bench run of the grade's JSON in the
+simulator at 0.800 ns with a monitor bound to the testbench, which reads the
+switch unit and drives nothing. It writes the table of switches by run and
+alignment to ``build/g1250/alignments/`` and fails if a run fails, a log line
+cannot be read, the runs that switch put ``hclk`` at fewer than three phases
+or leave a third of the cycle without one, or an alignment is reached by no
+run. With one seed in every run it fails, as ``make g1250-alignments-bad``
+shows. The table above comes from that target on the grade's copy (283
+switches in all).
+
+Every alignment is reached, but two of them by one run alone. After reset is
+reached only by ``clk_reset``, and withdrawn only by ``power_up`` at phases
+from about 110 to 180 ps, so a change of either seed can lose it and the
+check then fails. The RTL synchronizer takes a request at the first ``clk``
+edge after it changes, at every phase. In silicon a request that changes just
+ahead of a ``clk`` edge (6.5 ps in run 5) can be taken one edge later, which
+moves a switch to the next alignment, and no simulation shows that. The
+sign-off command runs the bench in another simulator, whose random runs take
+other paths (29, 20 and 21 switches in runs 9 to 11, against 25, 21 and 18).
+
+Checks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade's targets and the checks that measure them are those of release
+1.1, with the grade's limits. The figures come from the grade's recorded
+sign-off run ``so_g1250_rec`` and from ``make g1250-own-checks`` on the same
+layout (run ``g1250_c``, ``runs/layout_g1250.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 30 26
+
+   * - Target
+     - Limit
+     - Checked by
+     - Result
+   * - setup at SS
+     - at least 40 ps
+     - sign-off goal
+     - +46.2 ps
+   * - hold at SS and FF, both modes
+     - at least 0
+     - sign-off ``slack``
+     - +10.5 ps at FF
+   * - stage table
+     - every row at least 40 ps at SS
+     - the stage table script on the routed database
+     - worst 43.0 ps (``pp``, ``csa``), ``out_*`` ports 44.5 ps
+   * - standard cells' power in the workload
+     - at most 11.0 mW
+     - sign-off goal
+     - 9.95 mW, 0.52 mW under 10.47 mW
+   * - static IR drop
+     - at most 1%
+     - sign-off goal
+     - 0.71% on ``VDD``
+   * - outline and pins
+     - release 1.1's
+     - sign-off ``die_area_um2`` goal, and the abstract against release
+       1.1's (``make g1250-lef-compare``)
+     - 8,044.6 um²; 202 pins, 221 shapes and the pin order on three sides
+       equal
+   * - SLVT share
+     - at most 32% of cells
+     - the SLVT script on the final DEF
+     - 2.33% (577 of 24,766)
+   * - hold buffers
+     - at most 700, 340 before scan inputs
+     - the hold buffer count on the final database
+     - 486, 204 before scan inputs
+   * - port registers from the mean clock arrival
+     - within 30 ps
+     - sign-off ``clocks`` (port skew at SS, FF and TT)
+     - 12.0 ps
+   * - floorplan
+     - release 1.1's rules, spares 1% to 2% of the cell area
+     - the floorplan check
+     - passes, spares 1.32% in 46 groups
+   * - scan and reset
+     - every chain shifts, no control output unknown after reset
+     - the scan shift and four-state reset simulations
+     - all eight chains shift, reset passes
+   * - latency and throughput
+     - 7 cycles, 4 samples a cycle
+     - every testbench run at 0.800 ns
+     - 7 cycles in all twelve runs, 4.0
+
+``make g1250-checks-bad`` shows each of the grade's own checks failing on a
+broken input: a stage table with one row at 39.9 ps, a hold-buffer list with
+341 buffers before scan inputs, broken copies of the abstract (a pin moved by
+one track or to another layer, two pins swapped, another size or notch, a
+supply shape removed, a truncated, empty or doubled file), and one seed in
+every bench run.
 
 Checks
 ------

@@ -41,3 +41,10 @@ so_eco1_a,ECO on power_11,signoff (whole run; record missing),0.052,0,0.0094,0,0
 so_eco1_rec,ECO on power_11,signoff (whole run with --record),0.052,0,0.0094,0,0,3502,24559,layout_eco1.rst
 so_release12_try,release 1.1 and its ECO (commit 0d03d05),make signoff --release (both sign-off runs passed; stopped in the ECO's floorplan check),0.052,0,0.0094,0,0,3502,24559,signoff_release12.rst
 so_release12,release 1.1 and its ECO (commit d37a648),make signoff --release (both passed),0.052,0,0.0094,0,0,3502,24559,signoff_release12.rst
+g1250_a,grade's synthesis at 800 ps,final (power recovery to 43 ps),0.0430,0,0.0097,0,0,3615.7,24612,layout_g1250.rst
+so_g1250_a,g1250_a,signoff (lock design slack electrical power goals),0.046234,0,0.009202,,,,,layout_g1250.rst
+g1250_b,grade's synthesis at 800 ps,final (bus spares in the south band),0.0430,0,0.0119,0,0,3619.9,24766,layout_g1250.rst
+so_g1250_b,g1250_b,signoff (whole run; electrical failed on two slews),0.046185,0,0.010483,0,0,3619.9,24766,layout_g1250.rst
+g1250_c,grade's synthesis at 800 ps,final (swaps over the slew limit taken back),0.0430,0,0.0119,0,0,3619.9,24766,layout_g1250.rst
+so_g1250_c,g1250_c,signoff (lock electrical slack),0.046185,0,0.010483,,,,,layout_g1250.rst
+so_g1250_rec,g1250_c,signoff (whole run with --record),0.046185,0,0.010483,0,0,3619.9,24766,layout_g1250.rst

@@ -1,0 +1,215 @@
+1.25 GHz grade
+==============
+
+The 1.25 GHz grade is laid out by release 1.1's scripts in
+``build/g1250/layout/``, with the grade's constraints and
+``g1250/settings.mk``: power recovery and the repair after global routing aim
+at 43 ps, and the output registers take the LVT scan twin. Floorplan, SRAM
+places, grid, pins and outline are release 1.1's. Runs ``g1250_a`` to
+``g1250_c`` are ``make g1250-layout`` at 8 threads, each from the stage that
+the change before it touched. The whole flow takes about 2.5 minutes. The
+grade's sign-off run with ``--record`` is ``so_g1250_rec`` on ``g1250_c``,
+and it gave SIGNOFF PASS.
+
+Synthesis
+---------
+
+Synthesis of the grade's copy at 800 ps gives 21,846 cells, 6.0% of them
+SLVT, and its layout estimate meets the clock with 2 ps. Release 1.1's
+synthesis at 941 ps gave 22,097. Builds with more effort and with a late
+derate 5% over the constraints' were tried by their timing reports alone and
+were not laid out, because the first layout met every target. The netlist is
+proved equal to the grade's RTL (``make g1250-equiv-synth``), and so is the
+routed one (``make g1250-equiv``).
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Run
+     - Change and reason
+     - Worst paths
+     - Result
+   * - ``g1250_a``
+     - release 1.1's scripts with the grade's settings
+     - 72.4 ps before power recovery; after it ``pp``, ``csa``, ``cpa`` and
+       ``rnd`` at 43.0 ps, ``out_*`` ports 52.1 ps
+     - setup +46.2 ps and 9.94 mW (``so_g1250_a``, timing and power only);
+       the floorplan check failed: 3.13 spare groups per 1000 um² in the
+       south band against 5.28 in the array
+   * - ``g1250_b``
+     - The bus unit's spare groups are spread over the box of its registers,
+       and timing at 800 ps pulled ``u_ahb.u_ack_sync.sync_first`` up to
+       y = 21 um, out of the 11.6 um south band, so half the groups landed
+       above it. The box is now clipped to the south band, which leaves
+       release 1.1's groups where they were.
+     - 68.6 ps before power recovery; ``out_*`` ports 44.5 ps
+     - floorplan check passes; the whole sign-off run ``so_g1250_b`` failed
+       only ``electrical``: ``hold2815/Y`` 332 ps and ``hold2391/Y`` 325 ps
+       against the 320 ps slew limit at SS
+   * - ``g1250_c``
+     - Both hold buffers drive SRAM data inputs, and power recovery had
+       swapped them from SLVT to RVT, which it judged by setup alone. It now
+       takes back every swap whose output breaks the slew limit (2 here, 0
+       in release 1.1).
+     - stage table worst 43.0 ps (``pp``, ``csa``), ``out_*`` ports 44.5 ps
+     - ``so_g1250_rec``: SIGNOFF PASS, every goal met
+
+Setup slack at SS by stage through ``g1250_c`` (``make g1250-layout``
+reports, in ps) shows where repair and power recovery acted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - placed
+     - clock tree
+     - routed
+     - final
+   * - ``pre``
+     - 31.5
+     - 76.7
+     - 80.4
+     - 43.2
+   * - ``pp``
+     - 20.2
+     - 72.5
+     - 83.8
+     - 43.0
+   * - ``csa``
+     - 2.7
+     - 62.9
+     - 68.6
+     - 43.0
+   * - ``cpa``
+     - 29.2
+     - 76.8
+     - 79.1
+     - 43.1
+   * - ``rnd``
+     - 87.7
+     - 104.8
+     - 107.1
+     - 45.0
+   * - ``out_*`` ports
+     - 110.0
+     - 87.7
+     - 95.2
+     - 43.2
+
+Global routing left 13 spots at their capacity, all in the south band over
+the bus unit (10 in release 1.1), and detailed routing ended with 0
+violations.
+
+Cells by threshold voltage
+--------------------------
+
+.. list-table:: Standard cells of the final layouts, fill, decap and tap cells left out
+   :header-rows: 1
+
+   * - Flavour
+     - Release 1.1 (``power_11``)
+     - Grade (``g1250_c``)
+   * - RVT
+     - 20,327
+     - 18,494
+   * - LVT
+     - 4,195
+     - 5,695
+   * - SLVT
+     - 37 (0.15%)
+     - 577 (2.33%)
+   * - all
+     - 24,559
+     - 24,766
+
+Power recovery swapped 9,165 cells to a slower flavour and kept 2,261 of the
+11,493 that had one. The 50 output registers (``out_data``, ``out_valid`` and
+``out_marker``) are LVT by the grade's setting.
+
+Against release 1.1
+-------------------
+
+Release 1.1's figures come from run ``so_release12`` (its sign-off of release
+1.1's layout) and ``power_11``, and the grade's from ``so_g1250_rec``, the
+grade's own checks and ``make g1250-handoff`` on ``g1250_c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 at 941 ps
+     - Grade at 800 ps
+   * - setup slack at SS (margin)
+     - +51.9 ps (47)
+     - +46.2 ps (40)
+   * - stage table, ``pre`` / ``pp`` / ``csa`` / ``cpa`` / ``rnd``
+     - 50.6 / 50.1 / 50.1 / 51.7 / 50.1 ps
+     - 43.2 / 43.0 / 43.0 / 43.1 / 44.9 ps
+   * - ``in`` and ``out`` registers
+     - 295.9 and 230.5 ps
+     - 77.1 and 234.7 ps
+   * - ``out_*`` ports (budget 443 and 302 ps)
+     - 187.3 ps
+     - 44.5 ps
+   * - hold at FF
+     - +9.4 ps
+     - +10.5 ps
+   * - standard cells' power in the workload
+     - 8.42 mW (limit 8.45)
+     - 9.95 mW (limit 11.0, and 10.47 at release 1.0's energy a sample)
+   * - flip-flops / logic / clock trees
+     - 4.33 / 2.45 / 1.64 mW
+     - 4.80 / 3.01 / 2.13 mW
+   * - leakage
+     - 0.65 mW
+     - 0.66 mW
+   * - energy a sample, standard cells
+     - 1.98 pJ
+     - 1.99 pJ
+   * - static IR drop, ``VDD``
+     - 0.60%
+     - 0.71%
+   * - standard-cell area, spares included
+     - 3,501.9 um²
+     - 3,619.9 um²
+   * - hold buffers (before scan inputs)
+     - 409 (126)
+     - 486 (204)
+   * - ``clk`` insertion at SS, earliest to latest
+     - 144.8 to 186.1 ps
+     - 171.3 to 205.0 ps
+   * - ``hclk`` insertion at SS, registers
+     - 114.5 to 138.1 ps
+     - 182.2 to 206.6 ps
+   * - clock skew, port registers from the mean
+     - 28.0 ps, 19.5 ps
+     - 19.1 ps, 12.0 ps
+   * - router violations, DRC
+     - 0, 0
+     - 0, 0
+
+Power recovery gives back only the slack above 43 ps, and at 800 ps much less
+of the logic has that much, so logic and clock trees take 1.05 mW more at the
+faster clock. The SRAMs' 11.51 mW are unchanged. The ``hclk`` tree is 70 ps
+later than release 1.1's, so a chip that balances the bus clock to the block
+needs the grade's insertion delays.
+
+The workload of ``so_g1250_rec`` ran at 0.800 ns, as its log shows::
+
+    0.000 ns workload: seed 1, clk period 0.800 ns, hclk period 4.000 ns
+
+Not checked
+-----------
+
+The power and IR figures rest on the workload run and on the SRAMs' assumed
+1.5 mW each, and timing at the SRAM pins on their typical-only view. DRC ran on
+36 of the die's 88 windows, as in every run. ``g1250_a`` was judged by timing,
+power and the floorplan check alone, not by a whole sign-off run. The
+synthesis builds other than the one laid out were compared by report only.
+The four-state reset simulation and the scan shift simulation run at their
+own clocks (941 ps, and the 10 ns shift period), as for release 1.1, because
+neither the RTL nor the netlist without delays depends on the period.

@@ -7,9 +7,20 @@ phases in parallel, so at a 1.0625 GHz sample clock it keeps up with a
 12-bit results, seven cycles later. The coefficients of 64 responses sit in five
 64x28 SRAMs behind an AHB-Lite register port, and a response is switched in on
 a marked block boundary without a change of latency. The block is hardened
-flat in ASAP7, and the chip places four copies of it.
+flat in ASAP7, and the chip places four copies of it. A second speed grade of
+the same block runs the sample clock at 1.25 GHz for a 5 GS/s ADC, in the same
+outline and pins.
 
-![Routed layout](runs/final.png)
+![Routed layout of the 1.25 GHz grade](runs/final_1250.png)
+
+Release 1.3 is the 1.25 GHz grade: release 1.2's function with `clk` at
+800 ps, laid out anew by release 1.1's scripts with the grade's constraints
+and settings, in release 1.1's outline, pins, pin order, supply pins and grid,
+so that the chip's floorplan takes either grade. The grade's sign-off run
+`so_g1250_rec` gave SIGNOFF PASS with every goal met, and every own check and
+view read-back of the grade passed (`runs/layout_g1250.rst`). Release 1.1's
+and the ECO's final DEFs are still those of their release runs byte for byte.
+`signoff/pending` is empty.
 
 Release 1.2 clamps every output sample to -2047 .. 2047, so that the chip's
 trigger block can negate any sample in 12 bits. It was made as a metal-only
@@ -19,20 +30,48 @@ M8 and M9 are those of 1.1. `make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout of commit `d37a648` (run `so_release12`) rebuilt release 1.1
 and its ECO and gave SIGNOFF PASS for both sign-off configurations under the
 release bars, with every goal met, and every own check and view read-back of
-both passed (`runs/signoff_release12.rst`). `signoff/pending` is empty. The
-integration notes name the same commit and run in their status, and both
-documents change together.
+both passed (`runs/signoff_release12.rst`). The integration notes name the
+same commits and runs in their status, and both documents change together.
 
 | Release | Commit | Sign-off run | Change |
 |---|---|---|---|
 | 1.0 | `b6af7e5` | `so_release` | first release |
 | 1.1 | `6ee9b15` | `so_release11` | power and area recovery, spare cells, hand-off corrections |
 | 1.2 | `d37a648` | `so_release12` | symmetric clamp, metal-only ECO on 1.1 |
+| 1.3 | not yet released | `so_g1250_rec` | 1.25 GHz grade with 1.2's function, in 1.1's outline and pins |
 
 Releases are named by commit and run. The repository keeps no tags, so check
 out a release by its commit.
 
 ## Targets and results
+
+### 1.25 GHz grade (release 1.3)
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sample clock, setup at SS, 0.63 V, 100 C, 5% OCV | 0.800 ns, slack >= 40 ps | +0.046 ns | so_g1250_rec |
+| Hold at SS and FF, both modes | slack >= 0 | +0.010 ns (FF) | so_g1250_rec |
+| Worst pipeline stage (stage table) | every row >= 40 ps | +43.0 ps (`pp`, `csa`) | g1250_c |
+| ADC and output paths in the block | 425 ps and 330 ps, 40 ps margin | +77.1 ps and +44.5 ps | g1250_c |
+| Function | release 1.2's, -2047 .. 2047 | 12 testbench runs at 0.800 ns, netlists proved equal to the grade's RTL | so_g1250_rec |
+| Latency, port to port | fixed, at most 10 cycles | 7 cycles in all 12 runs | so_g1250_rec |
+| Throughput | 4 samples a cycle | 4.0 | so_g1250_rec |
+| Switch alignments at the 5:1 clock ratio | hclk at three phases or more, each alignment reached | 12 phases, every alignment reached, two by one run alone | `make g1250-alignments` |
+| Standard cells' power, workload | at most 11.0 mW (10.47 mW at 1.0's energy a sample) | 9.95 mW | so_g1250_rec |
+| Static IR drop, block's share | at most 1% | 0.71% (VDD) | so_g1250_rec |
+| Outline and pins | release 1.1's | 8,044.6 um², LEF equal to 1.1's byte for byte | so_g1250_rec, g1250_c |
+| SLVT share | at most 32% | 2.33% | g1250_c |
+| Hold buffers | at most 700, at most 340 before scan inputs | 486, 204 before scan inputs | g1250_c |
+| Spare cells | 1% to 2% of the cell area, as in 1.1 | 46 groups of 10, 1.32% | g1250_c |
+| Port registers from the mean clock arrival | within 30 ps | 12.0 ps | so_g1250_rec |
+| DRC, LVS, routing | clean | 0 markers, 0 router violations | so_g1250_rec |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 30 of 30 and 19 of 20 | so_g1250_rec |
+
+The grade's table comes from its recorded sign-off run `so_g1250_rec` and from
+`make g1250-own-checks` on the same layout (run `g1250_c`). `runs/layout_g1250.rst` records the attempts and
+compares the grade with release 1.1.
+
+### 1.0625 GHz grade (release 1.2)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -81,6 +120,28 @@ closed. 14, 16 and 18 taps are simulated and not laid out (specification,
 section "Tap count"). One mutant in the bus unit survives every run, and a
 proof shows that it changes no output while the bus keeps the AHB-Lite rules,
 as `doc/design_review.rst` lists.
+
+## Release 1.3
+
+Release 1.3 is the 1.25 GHz grade, not yet released. Its layout run is
+`g1250_c` and its recorded sign-off run `so_g1250_rec`
+(`runs/layout_g1250.rst`), with the configuration `signoff/bwl_fir_1250.toml`.
+
+- Changed: `clk` at 800 ps, with the same absolute port delays, so 425 ps and
+  330 ps are left in the block for the ADC and output paths. Synthesis of the
+  grade's copy at 800 ps, and a layout whose power recovery keeps 43 ps and
+  whose output registers are LVT. No RTL change was needed. Power recovery now
+  also takes back swaps that break the slew limit, and the bus unit's spare
+  groups stay inside the south band; neither changes release 1.1 or the ECO.
+- How it is kept: the grade's sources are a copy in `build/g1250/` made from
+  release 1.1's with the patches of `eco/` and then of `g1250/`, and
+  `g1250/settings.mk` holds every layout setting in which the grade differs.
+  `make release-def release12-def` shows that release 1.1's and the ECO's
+  final DEFs are still those of runs `so_release11` and `so_release12`.
+- Open: nothing stands in `signoff/pending`. Two switch alignments are reached
+  by one run each, and the RTL cannot show a request taken one edge late. The
+  `hclk` tree is about 70 ps later than release 1.1's, so the chip must
+  balance with the grade's insertion delays.
 
 ## Release 1.2
 
@@ -155,7 +216,10 @@ It runs the testbench, mutants and coverage through the sign-off command, for
 release 1.1 and for the ECO's patched copy (`signoff/bwl_fir_eco1.toml`), proves
 the synthesized and the placed netlist equal to the RTL, runs the early
 sign-off on both, and takes the layout through placement with the floorplan and
-scan checks.
+scan checks. For the 1.25 GHz grade it runs the testbench at 0.800 ns, the
+synthesis at 800 ps and its equivalence, and the layout through placement with
+the early sign-off, the floorplan check and the equivalence of the placed
+netlist.
 
 | Command | What it does |
 |---|---|
@@ -163,7 +227,11 @@ scan checks.
 | `make place`, `make final` | the layout flow through placement, or to GDS |
 | `make views`, `make handoff` | the abstract and Liberty of both modes at SS and FF, and the set of views for chip integration, each read back once |
 | `make update-views` | copies the built abstract and Liberty into `views/`, which the sign-off run compares with the ones it rebuilds |
-| `make signoff` | the layout of release 1.1 from the netlist to GDS and its ECO, then for each the whole sign-off run, the project's own checks and the read-back of the views, and for the ECO the equivalence proofs, both testbenches on both netlists and the mask comparison; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | the layouts of release 1.1, its ECO and the 1.25 GHz grade from the netlist to GDS, then for each the whole sign-off run, the project's own checks and the read-back of the views, the DEF comparisons of 1.1 and the ECO, and for the ECO the equivalence proofs, both testbenches on both netlists and the mask comparison; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make g1250-layout`, `make g1250-handoff`, `make g1250-update-views` | the grade's copy, synthesis and layout to GDS, its set of views read back, and a copy of its abstract and models into `views/g1250/` |
+| `make g1250-checks` | the grade's own checks (`g1250-own-checks`: stage table at 40 ps, SLVT share, scan shift, reset, hold buffers, floorplan, abstract against 1.1's), views, equivalence and switch alignments |
+| `make g1250-checks-bad` | the grade's own checks on broken inputs, where each must fail |
+| `make release12-def` | compares the ECO's rebuilt final DEF with that of run `so_release12` |
 | `make eco` | the patched copy in `build/eco1/`, and the ECO on release 1.1's routed database to GDS |
 | `make eco-views`, `make eco-handoff`, `make eco-update-views` | the ECO's abstract and models, its set of views read back, and a copy of them into `views/eco1/` |
 | `make eco-checks` | the ECO's own checks (`eco-own-checks`), views, equivalence (`eco-equiv`, `eco-equiv-release`), both testbenches on both netlists (`eco-bench-cross`) and the mask comparison (`eco-masks`) |
