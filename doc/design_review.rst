@@ -463,8 +463,9 @@ outline.
        and keep the 7-cycle latency. None was needed. The final DEFs of
        release 1.1 and of the ECO are compared with the checksums of their
        release runs.
-     - ``make release-def release12-def`` in ``make signoff``, the ECO's
-       sign-off run, and the grade's ``rtl`` and ``equiv`` checks (``so_g1250_rec``)
+     - ``make release-def release12-def`` in ``make signoff`` (both pass in
+       ``so_release13``), the ECO's sign-off run, and the grade's ``rtl`` and
+       ``equiv`` checks (``so_g1250_rec``)
    * - S-3
      - At 800 ps and 4 ns the testbench's clocks are exactly 5:1, so within
        one run every ``hclk`` edge falls at the same point of the ``clk``

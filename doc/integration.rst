@@ -22,10 +22,15 @@ under the release bars, with every goal met, the project's own checks passing
 and every view read back. ``signoff/pending`` is empty. The README names the
 same commit and run, and both documents change together.
 
-The views of the 1.25 GHz grade, release 1.3, are in section `Release 1.3:
-the 1.25 GHz grade`_. Its recorded sign-off run ``so_g1250_rec`` gave SIGNOFF
-PASS with every goal met, and its views were read back. It is not yet
-released.
+The views of the 1.25 GHz grade are those of release 1.3, commit
+``b936b94`` (section `Release 1.3: the 1.25 GHz grade`_). ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of that commit (run
+``so_release13``) rebuilt release 1.1, its ECO and the grade, wrote the
+grade's views into ``build/g1250/handoff/`` and gave SIGNOFF PASS for all
+three under the release bars, with every goal met, the project's own checks
+passing and every view read back. It also showed that release 1.1's and the
+ECO's final DEFs are still those of runs ``so_release11`` and
+``so_release12`` byte for byte, so their views stand as described above.
 
 The sections below describe the views of release 1.1, commit ``6ee9b15``,
 built by ``make handoff`` and signed off in run ``so_release11``, and they hold

@@ -1020,8 +1020,9 @@ Release 1.3 is a second speed grade of the block for a 5 GS/s ADC, with
 ``clk`` at 800 ps (1.25 GHz). It has release 1.2's function, the clamp to
 -2047 .. 2047 included, the same 7-cycle latency and 4 samples a cycle, and
 release 1.1's outline, pins, pin layers and order, supply pins and M8/M9 grid,
-so that the chip's floorplan takes either grade unchanged. Its recorded
-sign-off run is ``so_g1250_rec``.
+so that the chip's floorplan takes either grade unchanged. Release 1.3 is
+commit ``b936b94``, signed off in run ``so_release13``, and its figures were
+recorded in run ``so_g1250_rec``.
 
 Sources
 ~~~~~~~

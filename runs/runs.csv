@@ -48,3 +48,4 @@ so_g1250_b,g1250_b,signoff (whole run; electrical failed on two slews),0.046185,
 g1250_c,grade's synthesis at 800 ps,final (swaps over the slew limit taken back),0.0430,0,0.0119,0,0,3619.9,24766,layout_g1250.rst
 so_g1250_c,g1250_c,signoff (lock electrical slack),0.046185,0,0.010483,,,,,layout_g1250.rst
 so_g1250_rec,g1250_c,signoff (whole run with --record),0.046185,0,0.010483,0,0,3619.9,24766,layout_g1250.rst
+so_release13,release 1.1, its ECO and the 1.25 GHz grade (commit b936b94),make signoff --release (all three passed),0.046185,0,0.010483,0,0,3619.9,24766,signoff_release13.rst

@@ -16,11 +16,13 @@ outline and pins.
 Release 1.3 is the 1.25 GHz grade: release 1.2's function with `clk` at
 800 ps, laid out anew by release 1.1's scripts with the grade's constraints
 and settings, in release 1.1's outline, pins, pin order, supply pins and grid,
-so that the chip's floorplan takes either grade. The grade's sign-off run
-`so_g1250_rec` gave SIGNOFF PASS with every goal met, and every own check and
-view read-back of the grade passed (`runs/layout_g1250.rst`). Release 1.1's
-and the ECO's final DEFs are still those of their release runs byte for byte.
-`signoff/pending` is empty.
+so that the chip's floorplan takes either grade. `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit `b936b94` (run
+`so_release13`) rebuilt release 1.1, its ECO and the grade and gave SIGNOFF
+PASS for all three sign-off configurations under the release bars, with every
+goal met and every own check and view read-back passing
+(`runs/signoff_release13.rst`). Release 1.1's and the ECO's final DEFs are
+those of their release runs byte for byte. `signoff/pending` is empty.
 
 Release 1.2 clamps every output sample to -2047 .. 2047, so that the chip's
 trigger block can negate any sample in 12 bits. It was made as a metal-only
@@ -38,7 +40,7 @@ same commits and runs in their status, and both documents change together.
 | 1.0 | `b6af7e5` | `so_release` | first release |
 | 1.1 | `6ee9b15` | `so_release11` | power and area recovery, spare cells, hand-off corrections |
 | 1.2 | `d37a648` | `so_release12` | symmetric clamp, metal-only ECO on 1.1 |
-| 1.3 | not yet released | `so_g1250_rec` | 1.25 GHz grade with 1.2's function, in 1.1's outline and pins |
+| 1.3 | `b936b94` | `so_release13` | 1.25 GHz grade with 1.2's function, in 1.1's outline and pins |
 
 Releases are named by commit and run. The repository keeps no tags, so check
 out a release by its commit.
@@ -68,7 +70,8 @@ out a release by its commit.
 | Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 30 of 30 and 19 of 20 | so_g1250_rec |
 
 The grade's table comes from its recorded sign-off run `so_g1250_rec` and from
-`make g1250-own-checks` on the same layout (run `g1250_c`). `runs/layout_g1250.rst` records the attempts and
+`make g1250-own-checks` on the same layout (run `g1250_c`), which the release
+run `so_release13` rebuilt with the same final DEF and figures. `runs/layout_g1250.rst` records the attempts and
 compares the grade with release 1.1.
 
 ### 1.0625 GHz grade (release 1.2)
@@ -123,9 +126,10 @@ as `doc/design_review.rst` lists.
 
 ## Release 1.3
 
-Release 1.3 is the 1.25 GHz grade, not yet released. Its layout run is
-`g1250_c` and its recorded sign-off run `so_g1250_rec`
-(`runs/layout_g1250.rst`), with the configuration `signoff/bwl_fir_1250.toml`.
+Release 1.3 is commit `b936b94`, the 1.25 GHz grade. Its release run is
+`so_release13` (`runs/signoff_release13.rst`), its layout run `g1250_c` and
+its recorded sign-off run `so_g1250_rec` (`runs/layout_g1250.rst`), with the
+configuration `signoff/bwl_fir_1250.toml`.
 
 - Changed: `clk` at 800 ps, with the same absolute port delays, so 425 ps and
   330 ps are left in the block for the ADC and output paths. Synthesis of the
