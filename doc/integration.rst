@@ -1168,9 +1168,10 @@ earliest clock to output of ``hrdata[8]``).
      - 1,000.1
 
 At 800 ps the ADC word may arrive up to 375 ps after the mean clock arrival
-and the output is due 470 ps before the next edge, as at 941 ps. The block
-keeps 77.1 ps on its worst ADC path and 44.5 ps on its worst output path at
-SS, at or above the 40 ps margin. The port registers lie within 12.0 ps of the
+and the output is due 470 ps before the next edge, as at 941 ps. At SS the
+block keeps 153.1 ps on its worst input path, the ADC words included, and
+44.5 ps on its worst output path, both above the 40 ps margin (read-back of
+the hand-off netlist). The port registers lie within 12.0 ps of the
 mean clock arrival (sign-off run ``so_g1250_rec``).
 
 Clock insertion of the grade

@@ -54,7 +54,7 @@ out a release by its commit.
 | Sample clock, setup at SS, 0.63 V, 100 C, 5% OCV | 0.800 ns, slack >= 40 ps | +0.046 ns | so_g1250_rec |
 | Hold at SS and FF, both modes | slack >= 0 | +0.010 ns (FF) | so_g1250_rec |
 | Worst pipeline stage (stage table) | every row >= 40 ps | +43.0 ps (`pp`, `csa`) | g1250_c |
-| ADC and output paths in the block | 425 ps and 330 ps, 40 ps margin | +77.1 ps and +44.5 ps | g1250_c |
+| Input and output paths in the block | 425 ps (ADC) and 330 ps left, 40 ps margin | worst input +153.1 ps, output +44.5 ps | g1250_c |
 | Function | release 1.2's, -2047 .. 2047 | 12 testbench runs at 0.800 ns, netlists proved equal to the grade's RTL | so_g1250_rec |
 | Latency, port to port | fixed, at most 10 cycles | 7 cycles in all 12 runs | so_g1250_rec |
 | Throughput | 4 samples a cycle | 4.0 | so_g1250_rec |
