@@ -1120,9 +1120,9 @@ Power
 ~~~~~
 
 Release 1.0's standard cells took 8.90 mW at 4.25 GS/s, which is 2.094 pJ a
-sample, or 10.47 mW at 5 GS/s. The grade gives back most of release 1.1's RVT
-swaps in the logic (about 0.56 mW at 1.25 GHz), and synthesis at 800 ps, SLVT
-cells and the clamp add to that, so the bound on the standard cells' power in
+sample, or 10.47 mW at 5 GS/s. The grade keeps fewer of release 1.1's RVT
+swaps in the logic, which costs about 0.56 mW at 1.25 GHz, and synthesis at
+800 ps, SLVT cells and the clamp add to that, so the bound on the standard cells' power in
 the workload is 11.0 mW, 10.47 mW with 5% for the faster cells. The run record
 reports the figure against 10.47 mW as well. The static IR drop of the block
 stays at most 1%, because the SRAMs' assumed power does not change and the
