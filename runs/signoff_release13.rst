@@ -59,8 +59,8 @@ The floorplan check passed every rule, with the spares at 1.32% of the cell
 area and more of them near the outputs and the bus unit than in the array.
 The equivalence tool proved the grade's synthesized and routed netlists equal
 to the grade's RTL (exit 0). The grade's final DEF has the same md5 as that of
-run ``g1250_c`` (``cd694dd0...``), so the figures of ``runs/layout_g1250.rst``
-are this release's. ``make g1250-checks-bad`` and ``make eco-checks-bad``, run
+run ``g1250_c``, whose checksum is kept in ``release13_def.md5`` beside this
+record, so the figures of ``runs/layout_g1250.rst`` are this release's. ``make g1250-checks-bad`` and ``make eco-checks-bad``, run
 on the same layouts before the release, saw every check fail on its broken
 input.
 
