@@ -106,7 +106,7 @@ eco-update-views: eco-views
 eco-own-checks: $(ECO_LAYOUT) $(ECO_DIR)/design.json $(FLOW_DIR)/3_scan.json
 	$(ECO_MAKE) RESET_RTL="$(ECO_RTL)" stage-table slvt-share scan-shift reset-four-state hold-buffers \
 		$(ECO_FLOW)/8_final.json
-	python3 scripts/floorplan_check.py --start $(FLOW_DIR)/3_scan.json $(ECO_FLOW)/8_final.json \
+	python3 scripts/floorplan_check.py --start $(FLOW_DIR)/3_scan.json $(ECO_FLOW)/8_final.json --srams $(FLOORPLAN_SRAMS) \
 		--spares-used-in output | tee $(ECO_DIR)/checks/floorplan.log
 
 # Release 1.1's and the ECO's final DEFs must stay those of their release

@@ -170,12 +170,16 @@ def check_pins(layout, report):
                  f"{', '.join(sorted({pin['layer'] for pin in supplies})) or 'none'}")
 
 
-def check_macros(layout, report):
+def check_macros(layout, report, srams):
     core = layout["core"]
     west_x, east_x = layout["bands"]["array_x"][:2]
     middle = (west_x + east_x) / 2
     macros = [inst for inst in layout["instances"] if inst["class"].startswith("BLOCK")]
     report.check("macros present", bool(macros), f"{len(macros)} macros")
+    if srams is not None:
+        found = sum(1 for macro in macros if macro["master"] == "fakeram7_64x28")
+        report.check("SRAM count", found == srams and found == len(macros),
+                     f"{found} fakeram7_64x28 of {len(macros)} macros, {srams} wanted")
     for macro in macros:
         box = macro["box"]
         centre = (box[0] + box[2]) / 2
@@ -371,6 +375,8 @@ def main():
     parser.add_argument("placed", help="JSON of the placed stage, written by the flow's dump stage")
     parser.add_argument("--start", required=True,
                         help="JSON of the stage after the scan swap, for the starting utilization")
+    parser.add_argument("--srams", type=int, metavar="COUNT",
+                        help="number of fakeram7_64x28 macros that the layout must hold, one a bank")
     parser.add_argument("--spares-used-in", nargs="*", default=[], metavar="REGION",
                         help="regions (array, output, bus) whose spares a change may use")
     arguments = parser.parse_args()
@@ -383,7 +389,7 @@ def main():
     check_keepout(placed, report)
     check_utilization(start, report)
     check_pins(placed, report)
-    check_macros(placed, report)
+    check_macros(placed, report, arguments.srams)
     check_layers(placed, report)
     check_scan(placed, report)
     check_spares(placed, report, arguments.spares_used_in)

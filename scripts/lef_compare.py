@@ -617,10 +617,141 @@ def compare(built, reference):
     return 0
 
 
+def side_ranks(order):
+    """Key each side piece by its name and its rank among pieces of that name."""
+    ranked = {}
+    for side in sorted({side for side, _ in order}):
+        coordinates = sorted(coordinate for name, coordinate in order if name == side)
+        for rank, coordinate in enumerate(coordinates):
+            ranked[(side, rank)] = ((side, coordinate), order[(side, coordinate)])
+    return ranked
+
+
+def supply_pitches(pin, size):
+    """Widths, steps, first offset and far gap of a supply pin's stripes by layer."""
+    found = {}
+    for shape in pin.shapes:
+        lx, ly, ux, uy = shape.box()
+        upright = uy - ly > ux - lx
+        found.setdefault((shape.layer, upright), []).append((lx, ux) if upright else (ly, uy))
+    pitches = {}
+    for (layer, upright), spans in sorted(found.items()):
+        spans.sort()
+        widths = sorted({high - low for low, high in spans})
+        steps = sorted({later[0] - earlier[0] for earlier, later in zip(spans, spans[1:])})
+        extent = size[0] if upright else size[1]
+        pitches[(layer, upright)] = (widths, steps, spans[0][0], extent - spans[-1][1])
+    return pitches
+
+
+def compare_pins(built, reference):
+    """Pins, sides, layers, order and supply pitch of an abstract of another size."""
+    report = Comparison()
+    say(f"comparing the pins of MACRO {built.macro} with those of MACRO {reference.macro}, outline aside")
+    if built.macro != reference.macro:
+        report.note(f"MACRO {built.macro}, the reference has MACRO {reference.macro}")
+    for keyword in ("SIZE", "ORIGIN"):
+        if built.fields.get(keyword) != reference.fields.get(keyword):
+            report.note(f"{keyword} {field_text(keyword, built.fields.get(keyword))}, "
+                        f"the reference has {field_text(keyword, reference.fields.get(keyword))}")
+
+    # Compare the pin set, directions, uses and layers
+    say(f"comparing {len(built.pins)} pins with {len(reference.pins)} pins of the reference")
+    for name in reference.pins:
+        if name not in built.pins:
+            report.fault(f"pin {name} of the reference is missing")
+    for name in built.pins:
+        if name not in reference.pins:
+            report.fault(f"pin {name} is not in the reference")
+    for name, reference_pin in reference.pins.items():
+        pin = built.pins.get(name)
+        if pin is None:
+            continue
+        if pin.direction != reference_pin.direction:
+            report.fault(f"pin {name}: DIRECTION {pin.direction}, the reference has {reference_pin.direction}")
+        if pin.use != reference_pin.use:
+            report.fault(f"pin {name}: USE {pin.use}, the reference has {reference_pin.use}")
+        layers = sorted({shape.layer for shape in pin.shapes})
+        reference_layers = sorted({shape.layer for shape in reference_pin.shapes})
+        if layers != reference_layers:
+            report.fault(f"pin {name}: on {' '.join(layers) or 'no layer'}, "
+                         f"the reference has {' '.join(reference_layers) or 'no layer'}")
+
+    # Compare the supply pins' layers, widths and pitch
+    for name in SUPPLY_PINS:
+        pin = built.pins.get(name)
+        reference_pin = reference.pins.get(name)
+        if pin is None or reference_pin is None:
+            continue
+        pitches = supply_pitches(pin, built.fields.get("SIZE", (0, 0)))
+        reference_pitches = supply_pitches(reference_pin, reference.fields.get("SIZE", (0, 0)))
+        if set(pitches) != set(reference_pitches):
+            report.fault(f"supply pin {name}: shapes on {sorted(pitches)}, the reference has {sorted(reference_pitches)}")
+            continue
+        for key, (widths, steps, offset, gap) in pitches.items():
+            reference_widths, reference_steps, reference_offset, _ = reference_pitches[key]
+            label = f"supply pin {name} on {key[0]} ({'upright' if key[1] else 'across'})"
+            if offset != reference_offset:
+                report.fault(f"{label}: first stripe at {number(offset)} um, the reference has {number(reference_offset)} um")
+            if steps and gap >= steps[0]:
+                report.fault(f"{label}: {number(gap)} um from the last stripe to the far edge, a pitch or more")
+            if widths != reference_widths or steps != reference_steps:
+                report.fault(f"{label}: widths {' '.join(map(number, widths))} at steps "
+                             f"{' '.join(map(number, steps)) or 'none'}, the reference has widths "
+                             f"{' '.join(map(number, reference_widths))} at steps "
+                             f"{' '.join(map(number, reference_steps)) or 'none'}")
+            else:
+                say(f"{label}: width {' '.join(map(number, widths))} and pitch "
+                    f"{' '.join(map(number, steps)) or 'none'} equal")
+
+    # Compare the pin order along each side, pieces of a side taken in turn
+    say("comparing the side and order of the pins along each side of the outline")
+    sides = 0
+    try:
+        order, loose = pin_order(built, outline_sides(side_shapes(built)))
+        reference_order, reference_loose = pin_order(reference, outline_sides(side_shapes(reference)))
+    except LefError as error:
+        report.fault(str(error))
+        order, loose, reference_order, reference_loose = {}, [], {}, []
+    ranked = side_ranks(order)
+    reference_ranked = side_ranks(reference_order)
+    for key in sorted(set(ranked) | set(reference_ranked)):
+        place, names = ranked.get(key, (None, []))
+        reference_place, reference_names = reference_ranked.get(key, (None, []))
+        side = side_name(*place) if place else f"{key[0]} side, piece {key[1] + 1}"
+        if names == reference_names:
+            if names:
+                say(f"{side}: {count(len(names), 'pin')} in the same order as on the reference's "
+                    f"{side_name(*reference_place)}, from {names[0]} to {names[-1]}")
+            sides += 1
+            continue
+        first = next((index for index, (one, other) in enumerate(zip(names, reference_names)) if one != other),
+                     min(len(names), len(reference_names)))
+        report.fault(f"pin order on the {side} differs from position {first + 1}: "
+                     f"{' '.join(names[first:first + 4]) or 'no pin'}, "
+                     f"the reference has {' '.join(reference_names[first:first + 4]) or 'no pin'} "
+                     f"({count(len(names), 'pin')}, the reference has {len(reference_names)})")
+    for pins, where in ((loose, "here"), (reference_loose, "in the reference")):
+        if pins:
+            report.fault(f"{count(len(pins), 'signal pin')} on no side of the outline {where}, "
+                         f"such as {' '.join(pins[:4])}")
+
+    # Give the verdict
+    if report.faults:
+        say(f"FAIL: {count(report.faults, 'fault')} in {built.path} against {reference.path}")
+        return 1
+    say(f"PASS: {count(len(reference.pins), 'pin')} with the same direction, use and layers, "
+        f"pin order equal on {count(sides, 'side piece')}, supply pitch equal, "
+        f"{count(report.notes, 'difference')} as information")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef", help="abstract to check")
     parser.add_argument("--reference", required=True, help="abstract that it must match")
+    parser.add_argument("--pins-only", action="store_true",
+                        help="compare pins, sides, layers, order and supply pitch of an abstract of another size")
     arguments = parser.parse_args()
 
     # Read both abstracts
@@ -640,7 +771,7 @@ def main():
         say(f"FAIL: {count(errors, 'fault')} in reading, nothing compared")
         return 1
 
-    return compare(*abstracts)
+    return compare_pins(*abstracts) if arguments.pins_only else compare(*abstracts)
 
 
 if __name__ == "__main__":
