@@ -26,8 +26,10 @@ create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
 
 # Build both trees from their pins. Skew stays under 25 ps, so the port
 # registers lie within the specification's 30 ps of the mean arrival.
-set clock_buffers [lmap drive {2 3 4 6f 8 12 12f 16f 24} { string cat BUFx $drive _ASAP7_75t_L }]
-clock_tree_synthesis -max_skew 25 -apply_ndr none -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L
+set flavour [expr {[info exists ::env(FLOW_CLOCK_FLAVOUR)] && $::env(FLOW_CLOCK_FLAVOUR) ne "" ? $::env(FLOW_CLOCK_FLAVOUR) : "L"}]
+set clock_buffers [lmap drive {2 3 4 6f 8 12 12f 16f 24} { string cat BUFx $drive _ASAP7_75t_$flavour }]
+set tree_options [expr {[info exists ::env(FLOW_CTS_OPTIONS)] ? $::env(FLOW_CTS_OPTIONS) : {}}]
+clock_tree_synthesis -max_skew 25 -apply_ndr none -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_$flavour {*}$tree_options
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -50,7 +52,7 @@ foreach net [$block getNets] {
 # tree builder clocks that gate ahead of the registers, so the SRAM samples
 # its inputs early, which eases its 50 ps of hold, while the 4 ns bus period
 # leaves its read path room.
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$flavour]
 foreach sram $srams {
     set gate_name [string map {u_sram.u_ram u_shadow_gate.u_icg} [$sram getName]]
     set gate [$block findInst $gate_name]

@@ -179,21 +179,69 @@ set west_list [concat [lreverse [bus_bits hwdata 32]] [lreverse [bus_bits haddr 
     [lreverse [bus_bits htrans 2]] [lreverse [bus_bits hsize 3]] \
     hwrite hsel hready hresetn scan_in\[7\] hclk]
 set east_list [concat rst_n test_mode scan_en scan_out\[7\] hreadyout hresp [bus_bits hrdata 32]]
-set west_end [expr {$middle_x - 1.0}]
-place_edge_pins $west_list south {M5 M7} \
-    [expr {$west_end - [llength $west_list] * $south_pitch}] $west_end
-set east_start [expr {$middle_x + 1.0}]
-place_edge_pins $east_list south {M5 M7} \
-    $east_start [expr {$east_start + [llength $east_list] * $south_pitch}]
+if {![info exists ::env(FLOW_PIN_WIDTH)] || $::env(FLOW_PIN_WIDTH) eq ""} {
+    set west_end [expr {$middle_x - 1.0}]
+    place_edge_pins $west_list south {M5 M7} \
+        [expr {$west_end - [llength $west_list] * $south_pitch}] $west_end
+    set east_start [expr {$middle_x + 1.0}]
+    place_edge_pins $east_list south {M5 M7} \
+        $east_start [expr {$east_start + [llength $east_list] * $south_pitch}]
 
-# Place each sample-clock chain's ends under its own strip of the core
-set strip [expr {$die_width / 7.0}]
-for {set chain 0} {$chain < 7} {incr chain} {
-    set x [expr {($chain + 0.5) * $strip + 0.192}]
-    place_pin -pin_name scan_in\[$chain\] -layer M5 -location [list [expr {$x - 0.48}] 0] \
-        -force_to_die_boundary
-    place_pin -pin_name scan_out\[$chain\] -layer M5 -location [list [expr {$x + 0.48}] 0] \
-        -force_to_die_boundary
+    # Place each sample-clock chain's ends under its own strip of the core
+    set strip [expr {$die_width / 7.0}]
+    for {set chain 0} {$chain < 7} {incr chain} {
+        set x [expr {($chain + 0.5) * $strip + 0.192}]
+        place_pin -pin_name scan_in\[$chain\] -layer M5 -location [list [expr {$x - 0.48}] 0] \
+            -force_to_die_boundary
+        place_pin -pin_name scan_out\[$chain\] -layer M5 -location [list [expr {$x + 0.48}] 0] \
+            -force_to_die_boundary
+    }
+} else {
+    # Lay the south pins out as on an outline FLOW_PIN_WIDTH wide, then
+    # scale their distances from the clock pin to this outline. The scan pins
+    # follow the width and the bus pins their pitch, so two of them can come
+    # within a track of each other; each pin therefore takes the first track
+    # of its layer past the pin before it, which keeps that outline's order.
+    set pin_width $::env(FLOW_PIN_WIDTH)
+    set pin_scale [expr {$die_width / $pin_width}]
+    set reference_middle [expr {([snap_down [expr {$west_share * $pin_width}] 0.054 0.0] + \
+        [snap_down [expr {(1.0 - $east_share) * $pin_width}] 0.054 0.0]) / 2.0}]
+    puts [format "flow: south pins in the order of a %.3f um outline, scaled by %.4f about the clock pin" \
+        $pin_width $pin_scale]
+    set south {}
+    set west_start [expr {$reference_middle - 1.0 - [llength $west_list] * $south_pitch}]
+    set east_start [expr {$reference_middle + 1.0}]
+    foreach {ports start} [list $west_list $west_start $east_list $east_start] {
+        set index 0
+        foreach port $ports {
+            lappend south [list $port [lindex {M5 M7} [expr {$index % 2}]] \
+                [expr {$start + ($index + 0.5) * $south_pitch}]]
+            incr index
+        }
+    }
+    for {set chain 0} {$chain < 7} {incr chain} {
+        set x [expr {($chain + 0.5) * $pin_width / 7.0 + 0.192}]
+        lappend south [list scan_in\[$chain\] M5 [expr {$x - 0.48}]] [list scan_out\[$chain\] M5 [expr {$x + 0.48}]]
+    }
+    set previous -1
+    foreach pin [lsort -real -index 2 $south] {
+        lassign $pin port layer x
+        set wanted [expr {round(($middle_x + ($x - $reference_middle) * $pin_scale) * $dbu)}]
+        set chosen ""
+        foreach track [[$block findTrackGrid [$tech findLayer $layer]] getGridX] {
+            if {$track <= $previous} {
+                continue
+            }
+            if {$chosen eq "" || abs($track - $wanted) < abs($chosen - $wanted)} {
+                set chosen $track
+            } elseif {$track > $wanted} {
+                break
+            }
+        }
+        place_pin -pin_name $port -layer $layer -location [list [expr {$chosen / double($dbu)}] 0] \
+            -force_to_die_boundary
+        set previous $chosen
+    }
 }
 
 # Check that every port got a place

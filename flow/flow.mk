@@ -18,6 +18,10 @@ FLOW_SDC ?= $(FUNC_SDC)
 # floorplan derives the notch from both
 FLOW_DIE_WIDTH ?= 109.944
 
+# Outline width whose south pin order is kept, spread over this outline;
+# empty for the block's own
+FLOW_PIN_WIDTH ?=
+
 # Setup slack at SS that power recovery keeps, in ps: the specification's
 # margin of 47 ps and 3 ps for the hold ECO's buffers. Repair after global
 # routing aims at it too.
@@ -27,10 +31,22 @@ FLOW_POWER_MARGIN ?= 50
 # margin and room for routing
 FLOW_CTS_MARGIN ?= 60
 
+# Options that a grade or derivative adds to the clock tree builder, such as
+# -no_timing, which keeps the builder from deepening a tree that no path
+# needs; none for release 1.1
+FLOW_CTS_OPTIONS ?=
+
+# Target density of global placement, uniform (the core's utilization)
+# unless set
+FLOW_PLACE_DENSITY ?=
+
+# Threshold flavour of the clock tree buffers, L (LVT) unless set
+FLOW_CLOCK_FLAVOUR ?=
+
 # Flip-flops that take the LVT scan twin, by name pattern; the others take RVT
 FLOW_LVT_FLOPS ?=
 
-export PLATFORM_DIR FLOW_THREADS FLOW_DIE_WIDTH FLOW_POWER_MARGIN FLOW_CTS_MARGIN FLOW_LVT_FLOPS
+export PLATFORM_DIR FLOW_THREADS FLOW_DIE_WIDTH FLOW_PIN_WIDTH FLOW_POWER_MARGIN FLOW_CTS_MARGIN FLOW_CTS_OPTIONS FLOW_CLOCK_FLAVOUR FLOW_PLACE_DENSITY FLOW_LVT_FLOPS
 export FLOW_OUT = $(FLOW_DIR)
 export FLOW_NETLIST = $(SYNTH_NETLIST)
 
@@ -129,11 +145,14 @@ $(FLOW_DIR)/reports/%.hold_buffers.csv: $(FLOW_DIR)/%.odb flow/hold_buffers.tcl 
 .PHONY: hold-buffers
 hold-buffers: $(FLOW_DIR)/reports/8_final.hold_buffers.csv
 
+# SRAMs that the floorplan check counts, one a bank
+FLOORPLAN_SRAMS ?= 5
+
 # Constraints, supplies and macros of the placed design, then the floorplan
 # and scan targets
 flow-checks: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/3_scan.json $(FLOW_DIR)/5_place.json
 	$(call run_stage,flow/checks.tcl,5_place_checks,FLOW_SDC=$(FUNC_SDC) CHECK_STAGE=5_place)
-	python3 scripts/floorplan_check.py --start $(FLOW_DIR)/3_scan.json $(FLOW_DIR)/5_place.json
+	python3 scripts/floorplan_check.py --start $(FLOW_DIR)/3_scan.json $(FLOW_DIR)/5_place.json --srams $(FLOORPLAN_SRAMS)
 	python3 scripts/utilization.py $(FLOW_DIR)/5_place.json --limits
 
 # Early sign-off of the placed design

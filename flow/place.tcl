@@ -162,7 +162,8 @@ for {set bank 0} {$bank < $bank_count} {incr bank} {
 # kept out of the placer's buffering, because stitching builds its tree.
 set enable_net [get_nets -of_objects [get_ports scan_en]]
 set_dont_touch $enable_net
-global_placement -incremental -timing_driven -density uniform -random_seed 1
+set density [expr {[info exists ::env(FLOW_PLACE_DENSITY)] && $::env(FLOW_PLACE_DENSITY) ne "" ? $::env(FLOW_PLACE_DENSITY) : "uniform"}]
+global_placement -incremental -timing_driven -density $density -random_seed 1
 unset_dont_touch $enable_net
 
 # Stitch the chains by location
