@@ -23,9 +23,10 @@ if {[llength $overlap_layers] == 0} {
     fail "$::env(READ_TECH) has no layer of type OVERLAP"
 }
 read_lef $lef
-set master [[ord::get_db] findMaster bwl_fir]
+set view_cell [expr {[info exists ::env(VIEW_CELL)] ? $::env(VIEW_CELL) : "bwl_fir"}]
+set master [[ord::get_db] findMaster $view_cell]
 if {$master eq "NULL"} {
-    fail "$lef has no macro bwl_fir"
+    fail "$lef has no macro $view_cell"
 }
 set dbu [$tech getDbUnitsPerMicron]
 proc microns {value} {
@@ -120,8 +121,8 @@ if {[llength $overlap] == 0} {
 
 # Report what was read
 set layer_text [join [lmap {name boxes} $layers { format "%s %d" $name [llength $boxes] }] {, }]
-puts [format "read_back: abstract %s: macro bwl_fir %.3f x %.3f um, %d signal pins, %d supply pins, %d pin shapes" \
-    [file tail $lef] $width $height [dict get $counts signal] [dict get $counts supply] [dict get $counts shapes]]
+puts [format "read_back: abstract %s: macro %s %.3f x %.3f um, %d signal pins, %d supply pins, %d pin shapes" \
+    [file tail $lef] $view_cell $width $height [dict get $counts signal] [dict get $counts supply] [dict get $counts shapes]]
 puts "read_back: abstract [file tail $lef]: obstructions by layer: $layer_text"
 puts [format "read_back: abstract %s: notch x > %.3f um, y > %.3f um; overlap shapes %s" \
     [file tail $lef] $notch_x $notch_y [expr {[llength $overlap] ? $overlap : "none"}]]

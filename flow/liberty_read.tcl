@@ -6,16 +6,17 @@ set liberty $::env(READ_LIBERTY)
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set table_dir $::env(VIEW_TABLE_DIR)
-set name bwl_fir_${mode}_$corner
+set view_cell [expr {[info exists ::env(VIEW_CELL)] ? $::env(VIEW_CELL) : "bwl_fir"}]
+set name ${view_cell}_${mode}_$corner
 file mkdir $table_dir
 
 # Read the technology, the block's abstract and its model
 read_lef $::env(READ_TECH)
 read_lef $::env(READ_LEF)
 read_liberty $liberty
-set cell [get_lib_cells */bwl_fir]
+set cell [get_lib_cells */$view_cell]
 if {[llength $cell] != 1} {
-    fail "$liberty has no cell bwl_fir"
+    fail "$liberty has no cell $view_cell"
 }
 set library [lindex [split [get_full_name $cell] /] 0]
 if {$library ne $name} {
@@ -24,7 +25,7 @@ if {$library ne $name} {
 
 # Hold the model's pins to the abstract's
 set lib_pins [lsort [lmap pin [get_lib_pins -of_objects $cell] { get_name $pin }]]
-set master [[ord::get_db] findMaster bwl_fir]
+set master [[ord::get_db] findMaster $view_cell]
 set lef_pins {}
 foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND}} {
@@ -57,7 +58,7 @@ dict for {port width} $widths {
     puts $channel "  [dict get $directions $port] $range$port;"
 }
 set connections [lmap port [dict keys $widths] { format ".%s(%s)" $port $port }]
-puts $channel "  bwl_fir u_fir ([join $connections {, }]);"
+puts $channel "  $view_cell u_fir ([join $connections {, }]);"
 puts $channel "endmodule"
 close $channel
 read_verilog $wrapper
@@ -81,8 +82,8 @@ close $channel
 if {![regexp {nom_voltage : ([0-9.]+);} $head -> voltage] || ![regexp {nom_temperature : ([-0-9.]+);} $head -> temperature]} {
     fail "$liberty names no operating voltage and temperature"
 }
-puts [format "read_back: %s: library %s at %.2f V and %.0f C, cell bwl_fir, %d pins as in the abstract (%s)" \
-    $name $library $voltage $temperature [llength $lib_pins] $pin_text]
+puts [format "read_back: %s: library %s at %.2f V and %.0f C, cell %s, %d pins as in the abstract (%s)" \
+    $name $library $voltage $temperature $view_cell [llength $lib_pins] $pin_text]
 puts "read_back: $name: [llength [sta::LibertyCell_timing_arc_sets $cell]] arc sets: $role_text"
 
 # Time the ports as the top sees them, for the functional mode, with the

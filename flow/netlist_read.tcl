@@ -4,14 +4,14 @@ source [file join [file dirname [info script]] load.tcl]
 set netlist $::env(READ_NETLIST)
 set spef $::env(READ_SPEF)
 set corner $::env(VIEW_CORNER)
-set label "netlist [file tail $netlist] with [file tail $::env(FLOW_SDC)] at [string toupper $corner]"
 
 # Read the netlist at one corner with its extracted wires
 read_physical_views
 read_timing_views [list $corner]
 read_verilog $netlist
-link_design bwl_fir
+link_design [expr {[info exists ::env(VIEW_CELL)] ? $::env(VIEW_CELL) : "bwl_fir"}]
 read_spef $spef
+set label "netlist [file tail $netlist] (module [[ord::get_db_block] getName]) with [file tail $::env(FLOW_SDC)] at [string toupper $corner]"
 sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set missing [dict create unannotated {} partial {}]
 set kind ""

@@ -8,7 +8,7 @@ set references $::env(SDC_REFERENCES)
 read_physical_views
 read_timing_views [list $corner]
 read_verilog $::env(READ_NETLIST)
-link_design bwl_fir
+link_design [expr {[info exists ::env(VIEW_CELL)] ? $::env(VIEW_CELL) : "bwl_fir"}]
 read_spef $::env(READ_SPEF)
 
 # Read the block's constraints, which find each reference pin on the built tree

@@ -58,10 +58,12 @@ $(FINAL_DIR)/bwl_fir_%.lib: flow/merge_models.py $(VIEW_WORK)/bwl_fir_%_late.lib
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(FINAL_DIR)/bwl_fir_$(mode)_views.sdc)
 
 # Set of views for chip integration, each read back once
-# Files carry the name of the grade (HANDOFF_NAME); the cell is bwl_fir in
-# every grade
+# Files carry the name of the grade or derivative (HANDOFF_NAME). The cell is
+# bwl_fir in every grade; a derivative's views name it VIEW_CELL, so that a
+# chip library can hold it beside release 1.1's.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_NAME ?= bwl_fir
+VIEW_CELL ?= bwl_fir
 READ_DIR = $(HANDOFF_DIR)/read_back
 HANDOFF_BUILT = $(HANDOFF_NAME).gds $(HANDOFF_NAME).lef $(HANDOFF_NAME).v $(HANDOFF_NAME).spef \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_NAME)_$(mode)_$(corner).lib))
@@ -82,9 +84,15 @@ handoff-views: $(HANDOFF_FILES) $(HANDOFF_DIR)/read_back.log $(HANDOFF_DIR)/inse
 # Written with the final DEF
 $(FINAL_DIR)/bwl_fir.v $(FINAL_DIR)/bwl_fir.spef: $(FINAL_DIR)/bwl_fir.def
 
+ifeq ($(VIEW_CELL),bwl_fir)
 $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_BUILT)): $(HANDOFF_DIR)/$(HANDOFF_NAME)%: $(FINAL_DIR)/bwl_fir%
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+else
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_BUILT)): $(HANDOFF_DIR)/$(HANDOFF_NAME)%: $(FINAL_DIR)/bwl_fir% flow/view_names.py
+	mkdir -p $(HANDOFF_DIR)
+	$(PYTHON_EXE) flow/view_names.py $< --kind $(subst .,,$(suffix $@)) --name $(VIEW_CELL) --out $@
+endif
 
 # Reference pins of the port budgets, as each mode's constraints find them on
 # the hand-off netlist with one corner loaded, as sign-off times it
@@ -93,12 +101,12 @@ SDC_REFERENCE = flow/sdc_reference.tcl $(HANDOFF_DIR)/$(HANDOFF_NAME).v $(HANDOF
 
 $(SDC_REFERENCE_DIR)/bwl_fir_func_%.csv: $(SDC_REFERENCE) $(FUNC_SDC)
 	mkdir -p $(SDC_REFERENCE_DIR)
-	$(call run_stage,flow/sdc_reference.tcl,sdc_reference_func_$*,FLOW_SDC=$(FUNC_SDC) VIEW_CORNER=$* \
+	$(call run_stage,flow/sdc_reference.tcl,sdc_reference_func_$*,FLOW_SDC=$(FUNC_SDC) VIEW_CORNER=$* VIEW_CELL=$(VIEW_CELL) \
 		READ_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_NAME).v READ_SPEF=$(HANDOFF_DIR)/$(HANDOFF_NAME).spef SDC_REFERENCES=$@)
 
 $(SDC_REFERENCE_DIR)/bwl_fir_shift_%.csv: $(SDC_REFERENCE) $(SHIFT_SDC)
 	mkdir -p $(SDC_REFERENCE_DIR)
-	$(call run_stage,flow/sdc_reference.tcl,sdc_reference_shift_$*,FLOW_SDC=$(SHIFT_SDC) VIEW_CORNER=$* \
+	$(call run_stage,flow/sdc_reference.tcl,sdc_reference_shift_$*,FLOW_SDC=$(SHIFT_SDC) VIEW_CORNER=$* VIEW_CELL=$(VIEW_CELL) \
 		READ_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_NAME).v READ_SPEF=$(HANDOFF_DIR)/$(HANDOFF_NAME).spef SDC_REFERENCES=$@)
 
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(SDC_REFERENCE_DIR)/bwl_fir_$(mode)_$(corner).csv))
@@ -115,7 +123,7 @@ $(HANDOFF_DIR)/$(HANDOFF_NAME)_shift_%.sdc: flow/handoff_sdc.py $(SHIFT_SDC) $(S
 define read_back
 	@test -n "$(PNR)" || { echo "views: PNR is not set; tools/tools.mk names the layout tool" >&2; exit 1; }
 	mkdir -p $(READ_DIR)
-	FLOW_OUT=$(READ_DIR) $(2) $(PNR) $(1) 2>&1 | tee $@
+	FLOW_OUT=$(READ_DIR) VIEW_CELL=$(VIEW_CELL) $(2) $(PNR) $(1) 2>&1 | tee $@
 endef
 
 # The kit's technology LEF has its OVERLAP layer commented out, so the
@@ -133,7 +141,7 @@ $(READ_DIR)/abstract.log: flow/abstract_check.tcl $(HANDOFF_DIR)/$(HANDOFF_NAME)
 # The check must fail on the layout tool's own abstract, the bounding box
 $(READ_DIR)/abstract_box.log: flow/abstract_check.tcl $(FINAL_DIR)/bwl_fir_box.lef $(READ_DIR)/tech_overlap.lef $(FINAL_DIR)/bwl_fir_outline.json
 	mkdir -p $(READ_DIR)
-	if FLOW_OUT=$(READ_DIR) $(READ_ABSTRACT) READ_LEF=$(FINAL_DIR)/bwl_fir_box.lef \
+	if FLOW_OUT=$(READ_DIR) $(READ_ABSTRACT) READ_LEF=$(FINAL_DIR)/bwl_fir_box.lef VIEW_CELL=bwl_fir \
 			$(PNR) flow/abstract_check.tcl > $@.run 2>&1; then \
 		echo "views: FAIL: the notch check passed the bounding-box abstract (see $@.run)"; exit 1; \
 	fi
@@ -144,7 +152,7 @@ $(READ_DIR)/abstract_box.log: flow/abstract_check.tcl $(FINAL_DIR)/bwl_fir_box.l
 $(READ_DIR)/gds.log: scripts/gds_read.py $(HANDOFF_DIR)/$(HANDOFF_NAME).gds $(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(FINAL_DIR)/bwl_fir_outline.json
 	mkdir -p $(READ_DIR)
 	$(PYTHON_EXE) scripts/gds_read.py $(HANDOFF_DIR)/$(HANDOFF_NAME).gds --platform $(PLATFORM_DIR) --lef $(HANDOFF_DIR)/$(HANDOFF_NAME).lef \
-		--outline $(FINAL_DIR)/bwl_fir_outline.json 2>&1 | tee $@
+		--outline $(FINAL_DIR)/bwl_fir_outline.json --top $(VIEW_CELL) 2>&1 | tee $@
 
 # The check must fail on the GDS as the DEF alone gives it, whose boundary is
 # the bounding box
@@ -187,7 +195,7 @@ $(READ_DIR)/sdc_shift_%.log: $(READ_NETLIST_FILES) $(HANDOFF_DIR)/$(HANDOFF_NAME
 # the sign-off command's procedures
 $(READ_DIR)/sdc_block.log: $(READ_NETLIST_FILES) $(FUNC_SDC) $(READ_DIR)/netlist_func_ss.log
 	mkdir -p $(READ_DIR)
-	if FLOW_OUT=$(READ_DIR) $(READ_NETLIST) FLOW_SDC=$(FUNC_SDC) VIEW_CORNER=ss READ_STANDALONE=1 \
+	if FLOW_OUT=$(READ_DIR) $(READ_NETLIST) FLOW_SDC=$(FUNC_SDC) VIEW_CORNER=ss READ_STANDALONE=1 VIEW_CELL=$(VIEW_CELL) \
 			READ_AGAINST=$(READ_DIR)/slack_func_ss.txt $(PNR) flow/netlist_read.tcl > $@.run 2>&1; then \
 		echo "views: FAIL: the stand-alone read-back passed $(FUNC_SDC), which sources the sign-off procedures (see $@.run)"; exit 1; \
 	fi

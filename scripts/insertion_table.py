@@ -54,7 +54,7 @@ def tree_paths(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--liberty", nargs="+", required=True,
-                        help="timing models named bwl_fir_MODE_CORNER.lib, or with a grade as bwl_fir_GRADE_MODE_CORNER.lib")
+                        help="timing models named bwl_fir_MODE_CORNER.lib, or for a grade or derivative bwl_fir_NAME_MODE_CORNER.lib")
     parser.add_argument("--routed", nargs="+", required=True, help="insertion_routed_CORNER.csv of each corner")
     parser.add_argument("--csv", required=True)
     parser.add_argument("--rst", required=True)
@@ -63,7 +63,7 @@ def main():
     rows = []
     for path in arguments.liberty:
         name = os.path.basename(path)
-        found = re.match(r"bwl_fir(?:_[0-9]+)?_(func|shift)_(ss|ff)\.lib$", name)
+        found = re.match(r"bwl_fir(?:_[a-z0-9]+)?_(func|shift)_(ss|ff)\.lib$", name)
         if not found:
             sys.exit(f"insertion_table: {name} is not named bwl_fir_MODE_CORNER.lib")
         delays = tree_paths(path)
