@@ -246,12 +246,16 @@ $(READ_DIR)/port_timing_nominal.log: scripts/port_table.py $(READ_DIR)/liberty_f
 	{ cat $@.run; echo "read_back: port timing of the models without derate: failed as it must, $$(grep -c 'port_table: FAIL' $@.run) faults"; } > $@
 	rm $@.run
 
+# Ports whose model differs from the block for a listed reason; the
+# hrdata[8] difference comes from the read multiplexer that synthesis built
+PORT_EXCEPTIONS ?= rst_n hrdata[8]
+
 $(HANDOFF_DIR)/port_timing.rst: scripts/port_table.py $(READ_DIR)/liberty_func_ss.log $(READ_DIR)/liberty_func_ff.log \
 		$(READ_DIR)/block_ss.log $(READ_DIR)/block_ff.log
 	python3 scripts/port_table.py --block $(READ_DIR)/ports_block_ss.csv $(READ_DIR)/ports_block_ff.csv \
 		--model $(READ_DIR)/ports_model_ss.csv $(READ_DIR)/ports_model_ff.csv \
 		--nominal $(READ_DIR)/ports_model_nominal_ss.csv $(READ_DIR)/ports_model_nominal_ff.csv \
-		--csv $(HANDOFF_DIR)/port_timing.csv --rst $@
+		--csv $(HANDOFF_DIR)/port_timing.csv --rst $@ --exceptions $(PORT_EXCEPTIONS)
 
 # Copy the built LEF and Liberty to views/, for a commit of the views
 .PHONY: update-views

@@ -30,6 +30,7 @@ EXCEPTIONS = [
      "the model writer takes the read multiplexer's inputs that carry one signal as switching together, "
      "which makes the earliest arrival earlier than the block's, on the safe side for hold"),
 ]
+ACTIVE = list(EXCEPTIONS)
 LABELS = {"setup": "setup", "hold": "hold", "clock_to_output_max": "clock to output, max",
           "clock_to_output_min": "clock to output, min"}
 
@@ -54,7 +55,7 @@ def read(paths):
 
 
 def exception_of(row):
-    for port, check, reason in EXCEPTIONS:
+    for port, check, reason in ACTIVE:
         if row["port"] == port and check in (None, row["check"]):
             return (port, check, reason)
     return None
@@ -71,7 +72,13 @@ def main():
     parser.add_argument("--nominal", nargs="+", required=True, help="ports_model_nominal_CORNER.csv")
     parser.add_argument("--csv", required=True)
     parser.add_argument("--rst", required=True)
+    parser.add_argument("--exceptions", nargs="+", metavar="PORT", default=[port for port, _, _ in EXCEPTIONS],
+                        help="ports whose listed difference this layout must show (default: all listed)")
     arguments = parser.parse_args()
+    unknown = set(arguments.exceptions) - {port for port, _, _ in EXCEPTIONS}
+    if unknown:
+        sys.exit(f"port_table: no listed exception for {' '.join(sorted(unknown))}")
+    ACTIVE[:] = [exception for exception in EXCEPTIONS if exception[0] in arguments.exceptions]
     block = read(arguments.block)
     model = read(arguments.model)
     nominal = read(arguments.nominal)
@@ -164,7 +171,7 @@ def main():
 
     # Fail on a difference that no exception explains, and on an exception
     # that explains nothing any more
-    for exception in EXCEPTIONS:
+    for exception in ACTIVE:
         port, check, reason = exception
         members = listed.get(exception, [])
         print(f"port_table: listed {port} {check or 'every figure'}: {len(members)} figures, because {reason}")
