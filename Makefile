@@ -16,6 +16,14 @@ else ifneq ($(GRADE),)
 $(error GRADE=$(GRADE) is not a grade of this block; only 1250 is)
 endif
 
+# The 16-tap derivative's settings, in the same way (t16/derivative.mk)
+DERIVATIVE ?=
+ifeq ($(DERIVATIVE),t16)
+include t16/settings.mk
+else ifneq ($(DERIVATIVE),)
+$(error DERIVATIVE=$(DERIVATIVE) is not a derivative of this block; only t16 is)
+endif
+
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
@@ -49,22 +57,39 @@ function-checks:
 
 # Checks on every landing, the layout through global placement included,
 # the testbench, coverage and mutants of the ECO's patched copy, and the
-# 1.25 GHz grade's testbench, synthesis and layout through placement
-ci: tools-present function-checks eco-function-checks equiv-synth early-synth ci-flow g1250-ci
+# testbench, synthesis and layout through placement of the 1.25 GHz grade
+# and of the 16-tap derivative. The three levels run side by side, each in
+# a make of its own that keeps its steps in order, because the steps of one
+# level share its synthesis and layout.
+CI_LANES = ci-release11 ci-g1250 ci-t16
+
+.PHONY: $(CI_LANES)
+
+ci: tools-present
+	$(MAKE) -j3 --output-sync=target $(CI_LANES)
+
+ci-release11:
+	$(MAKE) -j1 function-checks eco-function-checks equiv-synth early-synth ci-flow
+
+ci-g1250:
+	$(MAKE) -j1 g1250-ci
+
+ci-t16:
+	$(MAKE) -j1 t16-ci
 
 # Layout stages, filled in by flow/flow.mk
 -include flow/flow.mk
 
-# Whole sign-off from the netlist to GDS of release 1.1, of its ECO and of
-# the 1.25 GHz grade: for each, the sign-off command, the project's own
-# checks and the read-back of the hand-off views, for the ECO the
-# equivalence proofs, both testbenches on both netlists and the mask
-# comparison, and for release 1.1 and the ECO the DEFs of their release runs.
-# These run even when one fails, so every miss is reported in one pass.
-# SIGNOFF_FLAGS=--release applies the release bars.
+# Whole sign-off from the netlist to GDS of release 1.1, of its ECO, of the
+# 1.25 GHz grade and of the 16-tap derivative: for each, the sign-off
+# command, the project's own checks and the read-back of the hand-off views,
+# for the ECO the equivalence proofs, both testbenches on both netlists and
+# the mask comparison, and for release 1.1, the ECO and the grade the DEFs
+# of their release runs. These run even when one fails, so every miss is
+# reported in one pass. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-signoff: final views eco-copy eco-synth eco eco-views g1250-views
+signoff: final views eco-copy eco-synth eco eco-views g1250-views t16-views
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bwl_fir || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -74,6 +99,9 @@ signoff: final views eco-copy eco-synth eco eco-views g1250-views
 	$(MAKE) eco-checks || status=1; \
 	signoff run $(G1250_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bwl_fir_1250 || status=1; \
 	$(MAKE) g1250-checks || status=1; \
+	$(MAKE) release13-def || status=1; \
+	signoff run $(T16_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bwl_fir_t16 || status=1; \
+	$(MAKE) t16-checks || status=1; \
 	exit $$status
 
 # Views for chip integration, each read back once (flow/views.mk)
@@ -92,3 +120,6 @@ endif
 
 # Speed grade at 1.25 GHz
 -include g1250/grade.mk
+
+# Derivative with 16 taps and four SRAMs
+-include t16/derivative.mk

@@ -88,7 +88,7 @@ g1250-own-checks: $(G1250_DIR)/design.json
 		$(G1250_FLOW)/3_scan.json $(G1250_FLOW)/8_final.json
 	python3 scripts/hold_buffer_count.py $(G1250_FLOW)/reports/8_final.hold_buffers.csv \
 		| tee $(G1250_DIR)/checks/hold_buffers.log
-	python3 scripts/floorplan_check.py --start $(G1250_FLOW)/3_scan.json $(G1250_FLOW)/8_final.json \
+	python3 scripts/floorplan_check.py --start $(G1250_FLOW)/3_scan.json $(G1250_FLOW)/8_final.json --srams $(FLOORPLAN_SRAMS) \
 		| tee $(G1250_DIR)/checks/floorplan.log
 	$(MAKE) g1250-lef-compare
 
@@ -105,6 +105,14 @@ g1250-checks:
 # Equivalence of the grade's routed netlist with the grade's RTL
 g1250-equiv: $(G1250_DIR)/design.json
 	$(G1250_MAKE) equiv-final
+
+# The grade's final DEF must stay that of its release run, so_release13
+RELEASE13_DEF_SUM = runs/release13_def.md5
+
+.PHONY: release13-def
+
+release13-def: $(G1250_FINAL)/bwl_fir.def
+	$(call check_def_sum,$<,$(RELEASE13_DEF_SUM),1.3)
 
 -include g1250/outline.mk
 -include g1250/alignment.mk
@@ -125,6 +133,7 @@ g1250-checks-bad:
 		for index in $$(seq 341); do echo "extra$$index,HB1xp67_ASAP7_75t_R,register,scan shift,pin$$index"; done; } \
 		> $(BAD_DIR)/hold_buffers_over.csv
 	$(call expect_failure,hold_buffers_over,$(G1250_HOLD_OVER),hold_buffer_count: FAIL: 341 hold buffers before scan inputs)
+	$(call expect_failure,release13_def,$(MAKE) --no-print-directory release13-def G1250_FINAL=$(FINAL_DIR),release-def: FAIL: .* has md5)
 	$(MAKE) g1250-lef-compare-bad
 	$(MAKE) g1250-alignments-bad
 	@echo "g1250-checks-bad: PASS: every check of the grade failed on its broken input"

@@ -1,4 +1,4 @@
-# Settings shared by release 1.1, its ECO and the 1.25 GHz grade
+# Settings shared by release 1.1, its ECO, the 1.25 GHz grade and the 16-tap derivative
 
 # Scan ports in functional mode, where the specification gives them no budget. Each gets 100 ps outside
 # the block, so the ends of the chains are timed as port registers in this mode too.
