@@ -13,8 +13,9 @@ hand-off set and hold ECO. Rows E-1 to E-4 come from a review of the plan of
 the symmetric clamp (release 1.2), and T-1 from a reading of release 1.1's
 documents against a fresh clone. Rows S-1 to S-4 come from a review of the
 plan of the 1.25 GHz grade (release 1.3) against the requirements and the
-testbench's clock code. Each was then shown by the run or table named
-in its last column.
+testbench's clock code. Rows D-1 to D-4 come from a review of the plan of the
+16-tap derivative (release 1.4), and D-5 to D-7 were found in its layout runs.
+Each was then shown by the run or table named in its last column.
 
 A testbench run is named by the plusargs with which the bench starts it. All
 eleven runs, ``reset_edges`` included, pass on the RTL and, in gate simulation,
@@ -491,6 +492,98 @@ outline.
        shows the period at which the workload ran.
      - ``lock`` of every sign-off run, and the workload's log in the grade's
        sign-off run (``clk period 0.800 ns`` in ``so_g1250_rec``)
+   * - D-1
+     - The derivative's outline was derived from its synthesis at every
+       build. At S + M = 2,982.1 um² it rounds to 98.550 by 65.610 um
+       (6,465.9 um²). A netlist with 5.7 um² more cells (0.19%) gives
+       98.658 by 65.880 um (6,499.6 um², 52.8%), which the die-area goal and
+       the floorplan check both pass, yet every west pin and the notch
+       corner move by a row.
+     - medium
+     - The floorplan derived 98.550 um once from the derivative's synthesis
+       (2,631.1 um² of cells with scan flip-flops, 351.1 um² of SRAMs), and
+       ``t16/settings.mk`` freezes it as ``FLOW_DIE_WIDTH``, as release 1.1
+       freezes 109.944 um. The specification states the width, height and
+       notch. The derivative's abstract is committed in ``views/t16/``.
+     - ``rebuilt`` of the derivative's sign-off run (the committed abstract
+       against the rebuilt one), the floorplan check, and
+       ``make t16-pin-compare``
+   * - D-2
+     - Only release 1.1's JSON and the ECO's testbench patch were locked. A
+       derivative patch that left the copy's ``clk`` at 1.000 ns would run
+       the workload at 0.941 of the true rate, so a block that takes 7.6 mW
+       would read about 7.15 mW and pass a 7.2 mW goal. A dropped run would
+       pass the same way.
+     - medium
+     - ``t16/1_design.patch`` names the copy's files and sets TAPS to 16 in
+       the top, and leaves the JSON's clocks at 0.941 ns and 4 ns and its
+       twelve runs as release 1.2 has them. It is locked at release, as the
+       grade's patch is. The run record shows the period of the workload run
+       and the ID that the testbench read.
+     - ``lock`` after release, and the workload's log in the derivative's
+       sign-off run (``clk period 0.941 ns``, ID 0x4257_0110)
+   * - D-3
+     - The first power bound, 7.2 mW, scaled whole-netlist counts, which
+       already hold the bus unit and the output stage, and added 5% for them
+       again. Release 1.2 measured 8.434 mW, so about 6.82 mW was expected,
+       and a derivative without release 1.1's RVT scan flip-flops (0.333 mW
+       at 20 taps) would take about 7.09 mW and pass.
+     - medium
+     - Release 1.1's power is scaled by group, flip-flops and clock trees by
+       the flip-flop count and logic by the logic-cell count, to 6.80 mW, and
+       0.2 mW is added for the clock trunk and the output stage. The bound is
+       7.0 mW. The derivative keeps RVT scan flip-flops.
+     - ``goals`` of the derivative's sign-off run and the power table by
+       group in ``runs/layout_t16.rst``. The goal is missed (7.32 mW) and
+       stands in ``signoff/pending``, see D-7.
+   * - D-4
+     - The plan recovered power down to the 47 ps margin, while release 1.1
+       recovers to 50 ps. Release 1.1's hold ECO took 1.1 ps and the ECO's
+       wires 2.2 ps, so a start at 47.0 ps would end near 45 ps and fail the
+       setup goal and the stage table.
+     - low
+     - Power recovery and the repair after global routing aim at 50 ps, the
+       flow's default, which the derivative's settings leave as it is.
+     - the stage table of the derivative (every row at least 47 ps, worst
+       50.1 ps) and the setup goal of its sign-off run
+   * - D-5
+     - Release 1.1's rule for the south pins spreads the scan pins over the
+       width and the bus pins at a fixed pitch about the clock pin. On the
+       narrower edge scan pins and bus pins swap places (first at
+       ``scan_in[2]`` and ``hwdata[9]``). Scaling every pitch by the width
+       still swapped ``scan_in[3]`` and ``scan_en``, which lie on
+       neighbouring M5 tracks in release 1.1.
+     - medium
+     - ``FLOW_PIN_WIDTH`` lays the south pins out as on the 109.944 um
+       outline, scales their distances from the clock pin, and gives each
+       pin the first track of its layer past the one before it, so the order
+       is release 1.1's on every side.
+     - ``make t16-pin-compare`` (pin order, side, layer and supply pitch
+       against release 1.1's abstract), and ``make t16-checks-bad``, in which
+       two swapped pins fail it
+   * - D-6
+     - Release 1.1's shift-mode constraints time removal from ``rst_n`` to
+       the reset synchronizers, which the functional mode excepts. Release
+       1.1 keeps 62.6 ps there at TT, but the derivative's first layout
+       missed it by 0.9 ps at TT, at ``u_ahb.u_clk_reset_sync``.
+     - low
+     - The derivative's shift-mode constraints carry the functional mode's
+       removal exception on the synchronizers, with its reason
+       (``t16/2_constraints.patch``). Release 1.1's constraints stay as they
+       are, because its layout reads them.
+     - ``slack`` of the derivative's sign-off run
+   * - D-7
+     - The 7.0 mW bound scales release 1.1's power by cell counts. In the
+       workload the derivative's nets toggle more often than release 1.1's
+       (``pp`` +8%, ``csa`` +10%, ``cpa`` +8%, input history +6%), so each
+       cell takes more power and the first layouts took 7.38 to 7.54 mW.
+     - high
+     - Placement is packed to 70%, which shortens the wire by 14% and gives
+       7.32 mW. RVT clock trees and a clock tree built without timing gave
+       no gain. The goal stays open in ``signoff/pending`` with the best
+       figure and its cause.
+     - ``goals`` of the derivative's sign-off run, and the attempts in
+       ``runs/layout_t16.rst``
 
 Mutants that survive
 --------------------

@@ -198,6 +198,64 @@ faster clock. The SRAMs' 11.51 mW are unchanged. The ``hclk`` tree is 70 ps
 later than release 1.1's, so a chip that balances the bus clock to the block
 needs the grade's insertion delays.
 
+Bus clock insertion delay
+-------------------------
+
+The grade's ``hclk`` tree is later than release 1.1's because the clock tree
+builder made it deeper, not because a path needed it. The difference is
+already in ``6_cts``, before any repair, power recovery or hold ECO. Given
+the grade's constraints, the builder's timing-driven mode split two gated
+branches once more below their gates (bank 1's shadow registers and the 14
+registers behind ``u_ahb.u_ctrl_gate``) and then padded every other branch to
+match them with buffers of fanout 1. Its log shows::
+
+    release 1.1  [INFO CTS-0018]     Created 21 clock buffers.
+                 [INFO CTS-0901]  Latency 118.9 - 125.9 ps, skew 7.0 ps
+    grade        [INFO CTS-0018]     Created 42 clock buffers.
+                 [INFO CTS-0901]  Latency 174.9 - 177.0 ps, skew 2.1 ps
+
+Power recovery then swaps every ``hclk`` buffer to its RVT twin in both
+layouts, as it is meant to. The grade's tree has more buffers in series, so
+the swap adds 44 ps to it against 28 ps to release 1.1's, which makes the
+68 ps of the hand-off tables.
+
+.. list-table:: Latest ``hclk`` register arrival at SS, no derate (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.1
+     - Grade
+   * - ``6_cts``
+     - 96.3 to 113.2
+     - 147.7 to 165.2
+   * - ``7_route``
+     - 95.4 to 110.6
+     - 147.9 to 163.0
+   * - ``7_power`` to ``8_final``
+     - 114.5 to 138.1
+     - 182.2 to 206.6
+
+The same tree command on the grade's own placement gives a three-level
+``hclk`` tree of 17 to 19 buffers (latency 100 to 109 ps) at a ``clk`` period
+of 780, 850, 900 or 941 ps, or with ``-no_timing``, and the deep tree only at
+800 and 820 ps. Making the clocks asynchronous or cutting the paths between
+them does not change it, and ``hclk`` keeps over 3,200 ps of setup slack. The
+deep tree is therefore a fault of the flow: it takes whatever the builder's
+timing mode gives, and nothing bounds the insertion delay.
+
+The fix is the flow setting ``FLOW_CTS_OPTIONS``, which passes options to the
+tree builder and is empty for release 1.1, the ECO and the grade as released.
+With ``FLOW_CTS_OPTIONS=-no_timing`` the grade rebuilt in a scratch folder
+through ``8_final`` put ``hclk`` at 93.6 to 124.0 ps at SS, with setup at
++43.0 ps and hold at +8.4 ps by the flow's timing, and 0 router violations.
+That trial was not run through sign-off, the power and IR checks or the
+equivalence proofs, and repair then chose other flavours for about 1,800
+cells, so its power is not known. The released grade keeps its DEF, because
+release 1.4 leaves what release 1.3 reads as it is (``make release13-def``).
+Applying the setting in ``g1250/settings.mk`` is a change of the grade that
+needs its own whole sign-off and new views, and the chip then needs the new
+insertion delays.
+
 The workload of ``so_g1250_rec`` ran at 0.800 ns, as its log shows::
 
     0.000 ns workload: seed 1, clk period 0.800 ns, hclk period 4.000 ns
