@@ -32,6 +32,12 @@ passing and every view read back. It also showed that release 1.1's and the
 ECO's final DEFs are still those of runs ``so_release11`` and
 ``so_release12`` byte for byte, so their views stand as described above.
 
+The views of the 16-tap derivative ``bwl_fir_t16`` are those of release 1.4
+(section `Release 1.4: the 16-tap derivative`_), which is not yet released.
+Its figures come from its recorded sign-off run ``so_t16_rec``. Its standard
+cells take 7.32 mW against the 7.0 mW goal, which stands open in
+``signoff/pending``.
+
 The sections below describe the views of release 1.1, commit ``6ee9b15``,
 built by ``make handoff`` and signed off in run ``so_release11``, and they hold
 for release 1.2 as well, apart from the differences listed under `Release
@@ -1220,3 +1226,180 @@ release 1.0. The block's static drop is 0.71% on ``VDD`` and 0.59% on
 ``VSS``, fed at its M9 pins, so the chip's grid keeps 2% of the 3% budget as
 for release 1.1. Each instance takes 1.5 mW more than release 1.1's 19.9 mW
 at 1.0625 GHz.
+
+Release 1.4: the 16-tap derivative
+----------------------------------
+
+Release 1.4 adds ``bwl_fir_t16``, a smaller channel filter for a lower-cost
+product that needs only the 16-tap responses. It has 16 taps, 32 multipliers
+and four ``fakeram7_64x28`` SRAMs, runs at the same 1.0625 GHz sample clock
+and 250 MHz bus clock, and has release 1.2's function, the clamp included,
+with the same 7-cycle latency and 4 samples a cycle. ID reads 0x4257_0110,
+NB is 4, and every access from 0xC00 to 0xFFF gets ERROR (*Interface*,
+section "Register map"). The derivative has an outline of its own, smaller
+than release 1.1's, with release 1.1's 202 pins on the same sides and layers
+and in the same order. It was laid out by release 1.1's scripts with settings
+of its own (``runs/layout_t16.rst``).
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make t16-handoff`` writes the derivative's set into ``build/t16/handoff/``
+and reads each view back as for release 1.1. The files are named
+``bwl_fir_t16.gds``, ``bwl_fir_t16.lef``, ``bwl_fir_t16.v``,
+``bwl_fir_t16.spef``, ``bwl_fir_t16_MODE_CORNER.sdc`` and
+``bwl_fir_t16_MODE_CORNER.lib``. Unlike the grade's, the cell in every view is
+``bwl_fir_t16``: the LEF macro, the GDS top cell, the Liberty cell and
+libraries (``bwl_fir_t16_func_ss`` and so on), the netlist module and the
+SPEF design. A chip library can therefore hold the derivative beside release
+1.1's ``bwl_fir``, and the read-back loads and reports each view under that
+name. The abstract and the four models are committed under ``views/t16/``.
+
+Outline and notch of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Outline of the derivative against release 1.1, in um
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Derivative
+   * - bounding box
+     - 109.944 by 73.170
+     - 98.550 by 65.610
+   * - notch, width by height
+     - 32.994 by 29.430
+     - 29.592 by 26.460
+   * - notch corner (x, y)
+     - 76.950, 43.740
+     - 68.958, 39.150
+   * - east edge below the notch
+     - 43.740
+     - 39.150
+
+The notch is 3.402 um narrower and 2.970 um lower than release 1.1's, so check
+that the channel's trigger block fits it before you choose the derivative.
+The abstract, the ``OVERLAP`` shape and the GDS boundary are the L of this
+outline, as for release 1.1.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep release 1.1's sides, layers and order, spread over the
+derivative's edges. ``make t16-pin-compare`` holds the abstract to release
+1.1's on every side.
+
+.. list-table:: Pin spans of the derivative against release 1.1, in um
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Release 1.1
+     - Derivative
+   * - west, ``adc_*``
+     - 42 on M4 and M6
+     - y from 12.348 to 72.464
+     - y from 12.252 to 64.976
+   * - east, ``out_*``
+     - 50 on M4 and M6
+     - y from 11.916 to 43.408
+     - y from 11.868 to 38.864
+   * - south, bus, clocks, resets and scan
+     - 108 on M5 and M7
+     - x from 7.548 to 102.780
+     - x from 6.780 to 92.076
+   * - south, ``clk``
+     - 1 on M7
+     - x = 52.752
+     - x = 47.248
+
+The supply pins are the M9 straps of release 1.1's grid, 1.6 um wide at the
+same pitch, with the same offset from the west edge.
+
+Port timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are release 1.1's, and the port registers lie within
+12.9 ps of the mean clock arrival (run ``so_t16_rec``). At SS the block keeps
+233.1 ps on its worst input path and 136.2 ps on its worst output path
+(read-back of the hand-off netlist). The models match the routed block within
+2 ps on every port but ``rst_n``, for release 1.1's reason.
+
+.. list-table:: Port timing at SS of the routed block, worst of each group, in ps
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Release 1.1
+     - Derivative
+   * - ``adc_*``
+     - setup
+     - 81.3
+     - 122.3
+   * - ``adc_*``
+     - hold
+     - 84.7
+     - 92.3
+   * - ``out_*``
+     - clock to output, max
+     - 403.2
+     - 456.2
+   * - ``out_*``
+     - clock to output, min
+     - 335.0
+     - 369.0
+   * - bus inputs
+     - setup
+     - 457.4
+     - 507.5
+   * - bus outputs
+     - clock to output, max
+     - 939.6
+     - 816.5
+
+Clock insertion of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Insertion delay of the routed derivative, earliest to latest, in ps
+   :header-rows: 1
+
+   * - Clock
+     - Sinks in the derivative
+     - SS, release 1.1
+     - SS, derivative
+     - FF, release 1.1
+     - FF, derivative
+   * - ``clk``
+     - 2,633 registers
+     - 144.8 to 186.1
+     - 143.4 to 187.3
+     - 86.9 to 110.8
+     - 84.1 to 102.2
+   * - ``hclk``
+     - 160 registers
+     - 114.5 to 138.1
+     - 88.8 to 116.8
+     - 63.4 to 75.0
+     - 48.8 to 63.3
+   * - ``hclk``
+     - 4 SRAMs
+     - 138.3 to 147.2
+     - 117.1 to 125.9
+     - 70.9 to 77.5
+     - 59.7 to 65.8
+
+The ``clk`` tree arrives as in release 1.1 and the ``hclk`` tree about 20 ps
+earlier. Balance the chip with the derivative's figures, from the models'
+clock tree paths.
+
+Power and IR drop of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the workload the derivative takes 16.53 mW (run ``so_t16_rec``): the four
+SRAMs' assumed 9.21 mW and 7.32 mW in standard cells, of which 3.72 mW are
+flip-flops, 2.27 mW logic and 1.33 mW the clock trees. The standard cells miss
+the derivative's bound of 7.0 mW, which stands open (*Specification*,
+section "Power of the derivative"). The block's static drop is 0.60% on
+``VDD`` and 0.57% on ``VSS``, fed at its M9 pins, so the chip's grid keeps 2%
+of the 3% budget as for release 1.1. Each instance takes 3.4 mW less than
+release 1.1's 19.9 mW.

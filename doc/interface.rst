@@ -541,3 +541,16 @@ must arrive at most 375 ps after the block's mean clock arrival, as at
 941 ps, and the filtered word leaves the block in time for the receiver's
 470 ps. ``hclk`` stays at 4 ns, so a switch request reaches the ``clk``
 domain in the same two ``clk`` edges, now 1.6 ns.
+
+Derivative with 16 taps
+-----------------------
+
+Release 1.4 adds ``bwl_fir_t16``, the filter at TAPS = 16 with four banks and
+four SRAMs, ``clk`` at 941 ps and ``hclk`` at 4 ns. Its ports, port timing,
+pins and function are those of release 1.2, the clamp included, with the
+latency of 7 ``clk`` edges and 4 samples a cycle. Every rule of this document
+holds with the tap count of 16: ID reads 0x4257_0110, NB is 4, the banks
+occupy 0x800 to 0xBFC, and every transfer from 0xC00 to 0xFFF gets ERROR. The
+responses are 16-tap responses of eight coefficient pairs, c[0] to c[7], in
+banks 0 to 3. The cell in its views is ``bwl_fir_t16`` rather than
+``bwl_fir``.

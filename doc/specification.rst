@@ -1327,6 +1327,254 @@ one track or to another layer, two pins swapped, another size or notch, a
 supply shape removed, a truncated, empty or doubled file), and one seed in
 every bench run.
 
+Derivative with 16 taps
+-----------------------
+
+Release 1.4 adds a smaller channel filter for a lower-cost product that needs
+only the 16-tap responses. It is the block as first planned: 16 taps, eight
+coefficient pairs, 32 multipliers of 11 by 14 bits, four banks with one
+``fakeram7_64x28`` each, a 28-bit phase sum, at the 1.0625 GHz sample clock
+(``clk`` 941 ps, ``hclk`` 4 ns) and with release 1.2's function, the clamp
+included. Latency stays 7 cycles and throughput 4 samples a cycle. The
+derivative has an outline of its own, sized for 53% at the start. Its level
+and sign-off configuration are ``bwl_fir_t16``, and its hand-off views name
+the cell ``bwl_fir_t16``, so that a chip library can hold it beside release
+1.1's ``bwl_fir``. Release 1.1, its ECO and the 1.25 GHz grade stay as they
+are.
+
+.. list-table:: Derivative against release 1.1
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Derivative
+   * - TAPS, coefficient pairs, multipliers
+     - 20, 10, 40
+     - 16, 8, 32
+   * - banks and SRAMs (NB)
+     - 5
+     - 4
+   * - ID
+     - 0x4257_0114
+     - 0x4257_0110
+   * - coefficient addresses
+     - 0x800 to 0xCFC
+     - 0x800 to 0xBFC, and ERROR from 0xC00 to 0xFFF
+   * - phase sum width
+     - 29 bits
+     - 28 bits
+   * - synthesized cells, flip-flops
+     - 22,097, 3,397
+     - 17,802, 2,747
+   * - outline
+     - 109.944 um by 73.170 um
+     - 98.550 um by 65.610 um
+   * - notch
+     - 32.994 um by 29.430 um
+     - 29.592 um by 26.460 um
+
+Sources
+~~~~~~~
+
+The derivative has a copy of its own in ``build/t16/``. ``make t16-copy``
+takes release 1.1's ``rtl/``, ``tb/``, ``model/``, ``tests/cases/``,
+``constraints/`` and ``design.json``, applies the patches of ``eco/`` and then
+those of ``t16/``, and lets the patched model write the cases again. The
+derivative's patches set TAPS to 16 in the top module, since the testbench
+may not override parameters, name the copy's files in its JSON and
+testbench, and add one exception to the shift-mode constraints (see
+`Constraints of the derivative`_). They leave the JSON's clocks at 0.941 ns
+and 4 ns and its twelve runs as release 1.2 has them. No RTL change was
+needed. An RTL change of the derivative would go into ``t16/`` alone, keep
+the 7-cycle latency, and need a routed report that shows the path cannot
+close in layout. Release 1.1, the ECO and the grade do not read the
+derivative's copy, and ``make release-def release12-def release13-def`` shows
+that their final DEFs stay those of runs ``so_release11``, ``so_release12``
+and ``so_release13`` byte for byte.
+
+The testbench learns the tap count from ID after power-up and takes the
+16-tap cases (``responses_t16.hex``, ``registers_t16.hex`` and the directed
+sets) from it. A run fails if ID reads another base or a tap count outside
+14, 16, 18 and 20. The workload runs at 0.941 ns.
+
+Constraints of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's constraints are release 1.1's, with every budget of
+`Budgets`_ and every exception and reason. No constraint names a tap, a bank
+or a phase by number, so every object is found by pattern at any tap count.
+In shift mode release 1.1 times removal from ``rst_n`` to the reset
+synchronizers, which the functional mode excepts because the second
+flip-flop of each synchronizer retimes the release. Release 1.1 keeps 62.6 ps
+there at TT, but the derivative's first layout missed it by 0.9 ps. The
+derivative's shift-mode constraints therefore carry the functional mode's
+exception with the same reason. Release 1.1's constraints stay as they are,
+because its layout reads them.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of `Outline`_ from the derivative's synthesis at
+941 ps. It was derived once, and ``t16/settings.mk`` freezes the width as
+``FLOW_DIE_WIDTH``, so a later netlist cannot move the outline or a pin. The
+derivative's abstract is committed in ``views/t16/`` and compared with every
+rebuild under ``[[rebuilt]]``.
+
+.. list-table:: Frozen outline of the derivative (run ``t16_d``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - S, standard cells with scan flip-flops
+     - 2,631.1 um² (netlist of 17,802 cells)
+   * - M, SRAMs
+     - 351.1 um² (4 x 87.78 um²)
+   * - A, notched core, target
+     - 5,696.5 um²
+   * - core W by H
+     - 98.550 um by 65.610 um (1.502:1), bounding box 6,465.9 um²
+   * - notch
+     - 29.592 um by 26.460 um, x from 68.958 um to 98.550 um and y from
+       39.150 um to 65.610 um (30.0% of W by 40.3% of H)
+   * - notched core
+     - 5,682.9 um²
+   * - utilization after the scan swap and taps
+     - 52.98%
+
+The derivative's limits hold the die area to 6,440 um² to 6,505 um².
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has release 1.1's 202 pins, on the same sides and layers and
+in the same order along each side. The ADC word is spread over the west edge
+above the south band (42 pins from y = 12.252 um to 64.976 um), and the
+filtered word over the east edge below the notch (50 pins from y = 11.868 um
+to 38.864 um). The 108 south pins keep release 1.1's order. Release 1.1
+spreads the scan pins over the width and the bus pins at a fixed pitch about
+the clock pin, so on a narrower edge the two would change places. The
+floorplan therefore lays the south pins out as on the 109.944 um outline,
+scales their distances from the clock pin by 0.8964, and gives each pin the
+first track of its layer past the pin before it. They run from x = 6.780 um
+to 92.076 um, with ``clk`` at 47.248 um, under the middle of the array. The
+M8 and M9 grid and the M9 supply pins keep release 1.1's pitch of 10.8 um per
+supply and width of 1.6 um.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan is release 1.1's at 16 taps, and the scripts find every region
+from the tap count and the outline: the west band, four phase rows with eight
+tap columns, the east column below the notch, and the south band with the
+four SRAMs flush with the south edge, banks 0 and 1 mirrored so that every
+pin edge faces the bus unit between them. Spare cells are placed in release
+1.1's 46 groups and regions, 47.6 um² or 1.66% of the cell area. Global
+placement packs the cells to 70% rather than to the core's 53%, which
+shortens the placed wire by 14% and saves 0.18 mW (see `Power of the
+derivative`_).
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bound on the standard cells' power in the workload is 7.0 mW. Release
+1.1's measured power is scaled by group: its flip-flops (4.33 mW) and clock
+trees (1.64 mW) by the flip-flop count (2,747 of 3,397, 0.809), and its logic
+(2.45 mW) by the logic-cell count (17,789 of 22,084, 0.806). That gives
+6.80 mW, and 0.2 mW is added for the clock trunk and the output stage, which
+do not shrink with the tap count. A derivative without release 1.1's RVT scan
+flip-flops would take about 7.09 mW, so the derivative keeps them.
+
+The derivative misses the bound. Its best layout takes 7.32 mW, because in
+the workload its nets toggle more often than release 1.1's: 8% more in the
+``pp`` registers, 10% in ``csa``, 8% in ``cpa`` and 6% in the input history.
+The scaling by cell counts leaves that out. The goal stands open in
+``signoff/pending``, with the attempts in ``runs/layout_t16.rst``. The static
+IR drop stays at most 1%, since the SRAMs' assumed 6.0 mW and the standard
+cells' 7.3 mW sit in 80% of release 1.1's area.
+
+Hold buffers of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scaled by the same counts, release 1.1's 409 hold buffers become about 330.
+The ceilings are release 1.1's 700 in all and 340 before scan inputs, scaled
+by 0.8: at most 560, and 270 before scan inputs.
+
+Checks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's targets and the checks that measure them are release 1.1's,
+with the derivative's limits. The figures come from the derivative's recorded
+sign-off run ``so_t16_rec`` and from ``make t16-own-checks`` on the same
+layout (run ``t16_d``, ``runs/layout_t16.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 30 26
+
+   * - Target
+     - Limit
+     - Checked by
+     - Result
+   * - setup at SS
+     - at least 47 ps
+     - sign-off goal
+     - +57.8 ps
+   * - hold at SS and FF, both modes
+     - at least 0
+     - sign-off ``slack``
+     - +7.9 ps at FF
+   * - stage table
+     - every row at least 47 ps at SS
+     - the stage table script on the routed database
+     - worst 50.1 ps (``pp``, ``csa``, ``rnd``), ``out_*`` ports 136.2 ps
+   * - standard cells' power in the workload
+     - at most 7.0 mW
+     - sign-off goal
+     - 7.32 mW, missed and pending
+   * - static IR drop
+     - at most 1%
+     - sign-off goal
+     - 0.60% on ``VDD``
+   * - die area
+     - 6,440 um² to 6,505 um²
+     - sign-off goal
+     - 6,465.9 um²
+   * - pins
+     - release 1.1's sides, layers, order and supply pitch
+     - the abstract against release 1.1's (``make t16-pin-compare``)
+     - 202 pins, order equal on three sides, supply pitch equal
+   * - SLVT share
+     - at most 32% of cells
+     - the SLVT script on the final DEF
+     - 0.36% (70 of 19,667)
+   * - hold buffers
+     - at most 560, 270 before scan inputs
+     - the hold buffer count on the final database
+     - 319, 76 before scan inputs
+   * - port registers from the mean clock arrival
+     - within 30 ps
+     - sign-off ``clocks`` (port skew at SS, FF and TT)
+     - 12.9 ps
+   * - floorplan
+     - release 1.1's rules with four SRAMs, spares 1% to 2% of the cell area
+     - the floorplan check with ``--srams 4``
+     - passes, spares 1.66% in 46 groups
+   * - scan and reset
+     - every chain shifts, no control output unknown after reset
+     - the scan shift and four-state reset simulations
+     - all eight chains shift, reset passes
+   * - latency and throughput
+     - 7 cycles, 4 samples a cycle
+     - every testbench run at 0.941 ns
+     - 7 cycles in all twelve runs, 4.0
+
+``make t16-checks-bad`` shows each of the derivative's new checks failing on
+a broken input: broken copies of its abstract (a pin on another layer, two
+pins swapped, a supply stripe removed, a truncated, empty or doubled file),
+hold-buffer lists over each ceiling, the floorplan check asked for five
+SRAMs, and the port comparison asked for release 1.1's exception at
+``hrdata[8]``, which the derivative's models do not show.
+
 Checks
 ------
 

@@ -9,9 +9,19 @@ phases in parallel, so at a 1.0625 GHz sample clock it keeps up with a
 a marked block boundary without a change of latency. The block is hardened
 flat in ASAP7, and the chip places four copies of it. A second speed grade of
 the same block runs the sample clock at 1.25 GHz for a 5 GS/s ADC, in the same
-outline and pins.
+outline and pins. A 16-tap derivative, `bwl_fir_t16`, with four SRAMs in a
+smaller outline of its own, serves a lower-cost product.
 
-![Routed layout of the 1.25 GHz grade](runs/final_1250.png)
+![Routed layout of the 16-tap derivative](runs/final_t16.png)
+
+Release 1.4 is the 16-tap derivative: release 1.2's function at 16 taps, with
+32 multipliers and four SRAMs, at the 1.0625 GHz sample clock, laid out by
+release 1.1's scripts in an outline of 98.550 um by 65.610 um derived from its
+own synthesis, with release 1.1's 202 pins on the same sides and layers and in
+the same order. Its views name the cell `bwl_fir_t16`. It meets every target
+of its limits but the standard cells' power, 7.32 mW against 7.0 mW, which
+stands open in `signoff/pending` with its cause (`runs/layout_t16.rst`).
+Release 1.4 is not yet released.
 
 Release 1.3 is the 1.25 GHz grade: release 1.2's function with `clk` at
 800 ps, laid out anew by release 1.1's scripts with the grade's constraints
@@ -46,6 +56,33 @@ Releases are named by commit and run. The repository keeps no tags, so check
 out a release by its commit.
 
 ## Targets and results
+
+### 16-tap derivative (release 1.4)
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sample clock, setup at SS, 0.63 V, 100 C, 5% OCV | 0.941 ns, slack >= 47 ps | +0.058 ns | so_t16_rec |
+| Hold at SS and FF, both modes | slack >= 0 | +0.008 ns (FF) | so_t16_rec |
+| Worst pipeline stage (stage table) | every row >= 47 ps | +50.1 ps (`pp`, `csa`, `rnd`) | t16_d |
+| Function | release 1.2's at 16 taps, ID 0x4257_0110, ERROR from 0xC00 | 12 testbench runs at 0.941 ns, netlists proved equal to the derivative's RTL | so_t16_rec |
+| Latency, port to port | fixed, at most 10 cycles | 7 cycles in all 12 runs | so_t16_rec |
+| Throughput | 4 samples a cycle | 4.0 | so_t16_rec |
+| Cells | under 40,000 | 17,802 synthesized, 19,667 placed | so_t16_rec |
+| Die area | 6,440 to 6,505 um² (53% at the start) | 6,465.9 um², 98.550 x 65.610 um, notch 29.592 x 26.460 um; 52.98% | so_t16_rec, t16_d |
+| Pins | release 1.1's sides, layers, order and supply pitch | 202 pins, order equal on three sides | t16_d |
+| Standard cells' power, workload | at most 7.0 mW | 7.32 mW, missed and pending | so_t16_rec |
+| Static IR drop, block's share | at most 1% | 0.60% (VDD) | so_t16_rec |
+| SLVT share | at most 32% | 0.36% | t16_d |
+| Hold buffers | at most 560, at most 270 before scan inputs | 319, 76 before scan inputs | t16_d |
+| Spare cells | 1% to 2% of the cell area, in 1.1's regions | 46 groups of 10, 1.66% | t16_d |
+| Port registers from the mean clock arrival | within 30 ps | 12.9 ps | so_t16_rec |
+| DRC, LVS, routing | clean | 0 markers, 0 router violations | so_t16_rec |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 100% and 95% | so_t16_rec |
+
+The derivative's table comes from its recorded sign-off run `so_t16_rec` and
+from `make t16-own-checks` on the same layout (run `t16_d`).
+`runs/layout_t16.rst` records the attempts, the power by group and the
+comparison with release 1.1.
 
 ### 1.25 GHz grade (release 1.3)
 
@@ -123,6 +160,33 @@ closed. 14, 16 and 18 taps are simulated and not laid out (specification,
 section "Tap count"). One mutant in the bus unit survives every run, and a
 proof shows that it changes no output while the bus keeps the AHB-Lite rules,
 as `doc/design_review.rst` lists.
+
+## Release 1.4
+
+Release 1.4 is the 16-tap derivative, with the configuration
+`signoff/bwl_fir_t16.toml`, its layout run `t16_d` and its recorded sign-off
+run `so_t16_rec` (`runs/layout_t16.rst`). It is not yet released.
+
+- Changed: TAPS 16, four banks and SRAMs, a 28-bit phase sum, ID 0x4257_0110
+  and ERROR from 0xC00 to 0xFFF. The outline follows the specification's rule
+  from the derivative's synthesis and is frozen at 98.550 um wide. The south
+  pins keep release 1.1's order on the narrower edge, global placement is
+  packed to 70%, and the shift-mode constraints carry the functional mode's
+  removal exception on the reset synchronizers. The views name the cell
+  `bwl_fir_t16`. No RTL change was needed.
+- How it is kept: the derivative's sources are a copy in `build/t16/` made
+  from release 1.1's with the patches of `eco/` and then of `t16/`, and
+  `t16/settings.mk` holds every layout setting in which it differs. `make
+  release-def release12-def release13-def` shows that release 1.1's, the
+  ECO's and the grade's final DEFs are still those of their release runs.
+- Open: the standard cells take 7.32 mW against the 7.0 mW goal, because the
+  derivative's nets toggle 5% to 13% more often in the workload than release
+  1.1's, which the bound's scaling by cell counts leaves out
+  (`signoff/pending`). The notch is smaller than release 1.1's, and the
+  chip's owner must check the trigger block against it. The grade's `hclk`
+  tree is about 68 ps later than it needs to be because of the tree builder's
+  timing mode; the fix is ready as a flow setting and not applied to the
+  released grade (`runs/layout_g1250.rst`).
 
 ## Release 1.3
 
@@ -223,7 +287,8 @@ sign-off on both, and takes the layout through placement with the floorplan and
 scan checks. For the 1.25 GHz grade it runs the testbench at 0.800 ns, the
 synthesis at 800 ps and its equivalence, and the layout through placement with
 the early sign-off, the floorplan check and the equivalence of the placed
-netlist.
+netlist, and for the 16-tap derivative the same at 0.941 ns. The three levels
+run side by side, each in a make of its own.
 
 | Command | What it does |
 |---|---|
@@ -231,7 +296,11 @@ netlist.
 | `make place`, `make final` | the layout flow through placement, or to GDS |
 | `make views`, `make handoff` | the abstract and Liberty of both modes at SS and FF, and the set of views for chip integration, each read back once |
 | `make update-views` | copies the built abstract and Liberty into `views/`, which the sign-off run compares with the ones it rebuilds |
-| `make signoff` | the layouts of release 1.1, its ECO and the 1.25 GHz grade from the netlist to GDS, then for each the whole sign-off run, the project's own checks and the read-back of the views, the DEF comparisons of 1.1 and the ECO, and for the ECO the equivalence proofs, both testbenches on both netlists and the mask comparison; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | the layouts of release 1.1, its ECO, the 1.25 GHz grade and the 16-tap derivative from the netlist to GDS, then for each the whole sign-off run, the project's own checks and the read-back of the views, the DEF comparisons of 1.1, the ECO and the grade, and for the ECO the equivalence proofs, both testbenches on both netlists and the mask comparison; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make t16-layout`, `make t16-handoff`, `make t16-update-views` | the derivative's copy, synthesis and layout to GDS, its set of views named `bwl_fir_t16` read back, and a copy of its abstract and models into `views/t16/` |
+| `make t16-checks` | the derivative's own checks (`t16-own-checks`: stage table, SLVT share, scan shift, reset, hold buffers against 560 and 270, floorplan with four SRAMs, pins against 1.1's abstract), views and equivalence |
+| `make t16-checks-bad` | the derivative's new checks on broken inputs, where each must fail |
+| `make release13-def` | compares the grade's rebuilt final DEF with that of run `so_release13` |
 | `make g1250-layout`, `make g1250-handoff`, `make g1250-update-views` | the grade's copy, synthesis and layout to GDS, its set of views read back, and a copy of its abstract and models into `views/g1250/` |
 | `make g1250-checks` | the grade's own checks (`g1250-own-checks`: stage table at 40 ps, SLVT share, scan shift, reset, hold buffers, floorplan, abstract against 1.1's), views, equivalence and switch alignments |
 | `make g1250-checks-bad` | the grade's own checks on broken inputs, where each must fail |
