@@ -855,7 +855,9 @@ signed off. The RTL and the testbench also take 14, 16 and 18 taps, and
 simulated only. They are not closed: in the fan-out timing of the trial
 synthesis the ``cpa`` stage missed setup at SS by 37 ps at 14 taps and by
 33 ps at 16 taps, and had 84 ps and 190 ps to spare at 18 and 20 taps. A block
-built at another count needs its own synthesis, layout and sign-off.
+built at another count needs its own synthesis, layout and sign-off. Release
+1.4 builds 16 taps that way, as a derivative of its own whose layout closes
+every stage with at least 50.1 ps (see `Derivative with 16 taps`_).
 
 RTL freeze
 ----------

@@ -155,9 +155,9 @@ Figures that rest on the SRAMs' typical-only timing view (with its 10% derate)
 or on their assumed 1.5 mW are estimates. Two departures from the requirements
 are known. Even at 20 taps the block has under half the 50,000 cells of the
 estimate, and nothing was added to reach it. Twenty taps need five coefficient
-banks, so the block holds five 64x28 SRAMs rather than four. Only 20 taps is
-closed. 14, 16 and 18 taps are simulated and not laid out (specification,
-section "Tap count"). One mutant in the bus unit survives every run, and a
+banks, so the block holds five 64x28 SRAMs rather than four. 20 taps and, as
+the derivative of release 1.4, 16 taps are closed. 14 and 18 taps are
+simulated and not laid out (specification, section "Tap count"). One mutant in the bus unit survives every run, and a
 proof shows that it changes no output while the bus keeps the AHB-Lite rules,
 as `doc/design_review.rst` lists.
 
