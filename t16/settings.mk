@@ -26,9 +26,9 @@ FLOW_DIE_WIDTH := 98.550
 # South pins in release 1.1's order, spread over the narrower edge
 FLOW_PIN_WIDTH := 109.944
 
-# Pack global placement to 70% in place of the core's 53%, which shortens
-# the placed wire by 14% and takes 0.18 mW off the standard cells' power
-FLOW_PLACE_DENSITY := 0.70
+# Build the clock trees without the builder's timing mode, which gave the
+# sample clock 145 buffers on the same placement where 108 serve
+FLOW_CTS_OPTIONS := -no_timing
 
 # Runs of sign-off and equivalence
 RUN_DIR := $(T16_DIR)
