@@ -86,10 +86,12 @@ t16-update-views: t16-views
 
 # The project's own checks on the derivative's layout, as on release 1.1's,
 # with the four SRAMs, the hold buffers against the derivative's ceilings,
-# and the pins against release 1.1's abstract
+# the density of each band at placement, and the pins against release 1.1's
+# abstract
 t16-own-checks: $(T16_DIR)/design.json
 	$(T16_MAKE) stage-table slvt-share scan-shift reset-four-state hold-buffers \
-		$(T16_FLOW)/3_scan.json $(T16_FLOW)/8_final.json
+		$(T16_FLOW)/3_scan.json $(T16_FLOW)/5_place.json $(T16_FLOW)/8_final.json
+	python3 scripts/utilization.py $(T16_FLOW)/5_place.json --limits | tee $(T16_DIR)/checks/utilization.log
 	python3 scripts/hold_buffer_count.py $(T16_FLOW)/reports/8_final.hold_buffers.csv --max-total 560 --max-scan 270 \
 		| tee $(T16_DIR)/checks/hold_buffers.log
 	python3 scripts/floorplan_check.py --start $(T16_FLOW)/3_scan.json $(T16_FLOW)/8_final.json --srams 4 \
