@@ -14,7 +14,7 @@ the symmetric clamp (release 1.2), and T-1 from a reading of release 1.1's
 documents against a fresh clone. Rows S-1 to S-4 come from a review of the
 plan of the 1.25 GHz grade (release 1.3) against the requirements and the
 testbench's clock code. Rows D-1 to D-4 come from a review of the plan of the
-16-tap derivative (release 1.4), and D-5 to D-7 were found in its layout runs.
+16-tap derivative (release 1.4), and D-5 to D-8 were found in its layout runs.
 Each was then shown by the run or table named in its last column.
 
 A testbench run is named by the plusargs with which the bench starts it. All
@@ -534,7 +534,7 @@ outline.
        0.2 mW is added for the clock trunk and the output stage. The bound is
        7.0 mW. The derivative keeps RVT scan flip-flops.
      - ``goals`` of the derivative's sign-off run and the power table by
-       group in ``runs/layout_t16.rst``. The goal is missed (7.32 mW) and
+       group in ``runs/layout_t16.rst``. The goal is missed (7.44 mW) and
        stands in ``signoff/pending``, see D-7.
    * - D-4
      - The plan recovered power down to the 47 ps margin, while release 1.1
@@ -545,7 +545,7 @@ outline.
      - Power recovery and the repair after global routing aim at 50 ps, the
        flow's default, which the derivative's settings leave as it is.
      - the stage table of the derivative (every row at least 47 ps, worst
-       50.1 ps) and the setup goal of its sign-off run
+       50.1 ps) and the setup goal of its sign-off run (+58.6 ps)
    * - D-5
      - Release 1.1's rule for the south pins spreads the scan pins over the
        width and the bus pins at a fixed pitch about the clock pin. On the
@@ -575,15 +575,28 @@ outline.
    * - D-7
      - The 7.0 mW bound scales release 1.1's power by cell counts. In the
        workload the derivative's nets toggle more often than release 1.1's
-       (``pp`` +8%, ``csa`` +10%, ``cpa`` +8%, input history +6%), so each
-       cell takes more power and the first layouts took 7.38 to 7.54 mW.
+       (``pp`` +8%, ``csa`` +9%, ``cpa`` +7%, input history +5%), so each
+       cell takes more power, and release 1.1's methods gave 7.38 to 7.50 mW.
      - high
-     - Placement is packed to 70%, which shortens the wire by 14% and gives
-       7.32 mW. RVT clock trees and a clock tree built without timing gave
-       no gain. The goal stays open in ``signoff/pending`` with the best
-       figure and its cause.
+     - The clock trees are built without the tree builder's timing mode,
+       which gives 7.44 mW. RVT clock trees gave no gain, and a placement
+       packed to 70% (7.32 mW) broke the rule of even density by region. The
+       goal stays open in ``signoff/pending`` with the kept figure and its
+       cause.
      - ``goals`` of the derivative's sign-off run, and the attempts in
        ``runs/layout_t16.rst``
+   * - D-8
+     - A placement packed to 70% passed every own check of the routed layout
+       and the whole sign-off run, yet left the west band 1.8% full against
+       the core's 55.2%. Only the placement check of ``make ci`` (the
+       derivative's ``flow-checks``) holds the bands to 10 points, and it was
+       not part of the derivative's own checks.
+     - medium
+     - The packed placement is dropped. The placement check runs on every
+       landing (``make t16-ci-flow``) and among the derivative's own checks
+       in ``make signoff``.
+     - ``make t16-ci-flow`` and ``make t16-own-checks`` (every band within
+       10 points of the core's 55.3% in ``t16_e``)
 
 Mutants that survive
 --------------------

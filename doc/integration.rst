@@ -35,7 +35,7 @@ ECO's final DEFs are still those of runs ``so_release11`` and
 The views of the 16-tap derivative ``bwl_fir_t16`` are those of release 1.4
 (section `Release 1.4: the 16-tap derivative`_), which is not yet released.
 Its figures come from its recorded sign-off run ``so_t16_rec``. Its standard
-cells take 7.32 mW against the 7.0 mW goal, which stands open in
+cells take 7.44 mW against the 7.0 mW goal, which stands open in
 ``signoff/pending``.
 
 The sections below describe the views of release 1.1, commit ``6ee9b15``,
@@ -1320,8 +1320,8 @@ Port timing of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets are release 1.1's, and the port registers lie within
-12.9 ps of the mean clock arrival (run ``so_t16_rec``). At SS the block keeps
-233.1 ps on its worst input path and 136.2 ps on its worst output path
+18.3 ps of the mean clock arrival (run ``so_t16_rec``). At SS the block keeps
+273.0 ps on its worst input path and 152.1 ps on its worst output path
 (read-back of the hand-off netlist). The models match the routed block within
 2 ps on every port but ``rst_n``, for release 1.1's reason.
 
@@ -1335,27 +1335,27 @@ The port budgets are release 1.1's, and the port registers lie within
    * - ``adc_*``
      - setup
      - 81.3
-     - 122.3
+     - 97.5
    * - ``adc_*``
      - hold
      - 84.7
-     - 92.3
+     - 110.7
    * - ``out_*``
      - clock to output, max
      - 403.2
-     - 456.2
+     - 433.3
    * - ``out_*``
      - clock to output, min
      - 335.0
-     - 369.0
+     - 348.7
    * - bus inputs
      - setup
      - 457.4
-     - 507.5
+     - 437.5
    * - bus outputs
      - clock to output, max
      - 939.6
-     - 816.5
+     - 802.1
 
 Clock insertion of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1372,34 +1372,34 @@ Clock insertion of the derivative
    * - ``clk``
      - 2,633 registers
      - 144.8 to 186.1
-     - 143.4 to 187.3
+     - 127.7 to 169.6
      - 86.9 to 110.8
-     - 84.1 to 102.2
+     - 75.5 to 99.6
    * - ``hclk``
      - 160 registers
      - 114.5 to 138.1
-     - 88.8 to 116.8
+     - 115.1 to 136.4
      - 63.4 to 75.0
-     - 48.8 to 63.3
+     - 62.7 to 72.7
    * - ``hclk``
      - 4 SRAMs
      - 138.3 to 147.2
-     - 117.1 to 125.9
+     - 133.7 to 140.9
      - 70.9 to 77.5
-     - 59.7 to 65.8
+     - 68.0 to 72.8
 
-The ``clk`` tree arrives as in release 1.1 and the ``hclk`` tree about 20 ps
-earlier. Balance the chip with the derivative's figures, from the models'
-clock tree paths.
+The ``clk`` tree arrives about 17 ps earlier than release 1.1's and the
+``hclk`` tree as in release 1.1. Balance the chip with the derivative's
+figures, from the models' clock tree paths.
 
 Power and IR drop of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the workload the derivative takes 16.53 mW (run ``so_t16_rec``): the four
-SRAMs' assumed 9.21 mW and 7.32 mW in standard cells, of which 3.72 mW are
-flip-flops, 2.27 mW logic and 1.33 mW the clock trees. The standard cells miss
+In the workload the derivative takes 16.64 mW (run ``so_t16_rec``): the four
+SRAMs' assumed 9.21 mW and 7.44 mW in standard cells, of which 3.79 mW are
+flip-flops, 2.29 mW logic and 1.36 mW the clock trees. The standard cells miss
 the derivative's bound of 7.0 mW, which stands open (*Specification*,
 section "Power of the derivative"). The block's static drop is 0.60% on
 ``VDD`` and 0.57% on ``VSS``, fed at its M9 pins, so the chip's grid keeps 2%
-of the 3% budget as for release 1.1. Each instance takes 3.4 mW less than
+of the 3% budget as for release 1.1. Each instance takes 3.3 mW less than
 release 1.1's 19.9 mW.

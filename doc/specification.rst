@@ -1422,7 +1422,7 @@ The outline follows the rule of `Outline`_ from the derivative's synthesis at
 derivative's abstract is committed in ``views/t16/`` and compared with every
 rebuild under ``[[rebuilt]]``.
 
-.. list-table:: Frozen outline of the derivative (run ``t16_d``)
+.. list-table:: Frozen outline of the derivative (run ``t16_e``)
    :header-rows: 1
 
    * - Figure
@@ -1470,10 +1470,11 @@ from the tap count and the outline: the west band, four phase rows with eight
 tap columns, the east column below the notch, and the south band with the
 four SRAMs flush with the south edge, banks 0 and 1 mirrored so that every
 pin edge faces the bus unit between them. Spare cells are placed in release
-1.1's 46 groups and regions, 47.6 um² or 1.66% of the cell area. Global
-placement packs the cells to 70% rather than to the core's 53%, which
-shortens the placed wire by 14% and saves 0.18 mW (see `Power of the
-derivative`_).
+1.1's 46 groups and regions, 47.6 um² or 1.65% of the cell area. Placement
+keeps release 1.1's even density: every band lies within 10 points of the
+core's 55.3% after placement. The clock trees are built without the tree
+builder's timing mode, which gave the sample clock 145 buffers on the same
+placement where 108 serve, and saves 0.06 mW.
 
 Power of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1486,13 +1487,15 @@ trees (1.64 mW) by the flip-flop count (2,747 of 3,397, 0.809), and its logic
 do not shrink with the tap count. A derivative without release 1.1's RVT scan
 flip-flops would take about 7.09 mW, so the derivative keeps them.
 
-The derivative misses the bound. Its best layout takes 7.32 mW, because in
-the workload its nets toggle more often than release 1.1's: 8% more in the
-``pp`` registers, 10% in ``csa``, 8% in ``cpa`` and 6% in the input history.
-The scaling by cell counts leaves that out. The goal stands open in
-``signoff/pending``, with the attempts in ``runs/layout_t16.rst``. The static
-IR drop stays at most 1%, since the SRAMs' assumed 6.0 mW and the standard
-cells' 7.3 mW sit in 80% of release 1.1's area.
+The derivative misses the bound. Its layout takes 7.44 mW, because in the
+workload its nets toggle more often than release 1.1's: 8% more in the
+``pp`` registers, 9% in ``csa``, 7% in ``cpa`` and 5% in the input history.
+The scaling by cell counts leaves that out. A placement packed to 70% took
+7.32 mW, but it emptied the west band and breaks the rule of even density in
+`Placement`_. The goal stands open in ``signoff/pending``, with the attempts
+in ``runs/layout_t16.rst``. The static IR drop stays at most 1%, since the
+SRAMs' assumed 6.0 mW and the standard cells' 7.4 mW sit in 80% of release
+1.1's area.
 
 Hold buffers of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1507,7 +1510,7 @@ Checks of the derivative
 The derivative's targets and the checks that measure them are release 1.1's,
 with the derivative's limits. The figures come from the derivative's recorded
 sign-off run ``so_t16_rec`` and from ``make t16-own-checks`` on the same
-layout (run ``t16_d``, ``runs/layout_t16.rst``).
+layout (run ``t16_e``, ``runs/layout_t16.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1520,19 +1523,19 @@ layout (run ``t16_d``, ``runs/layout_t16.rst``).
    * - setup at SS
      - at least 47 ps
      - sign-off goal
-     - +57.8 ps
+     - +58.6 ps
    * - hold at SS and FF, both modes
      - at least 0
      - sign-off ``slack``
-     - +7.9 ps at FF
+     - +4.7 ps at FF
    * - stage table
      - every row at least 47 ps at SS
      - the stage table script on the routed database
-     - worst 50.1 ps (``pp``, ``csa``, ``rnd``), ``out_*`` ports 136.2 ps
+     - worst 50.1 ps (``pp``), ``out_*`` ports 152.1 ps
    * - standard cells' power in the workload
      - at most 7.0 mW
      - sign-off goal
-     - 7.32 mW, missed and pending
+     - 7.44 mW, missed and pending
    * - static IR drop
      - at most 1%
      - sign-off goal
@@ -1548,19 +1551,23 @@ layout (run ``t16_d``, ``runs/layout_t16.rst``).
    * - SLVT share
      - at most 32% of cells
      - the SLVT script on the final DEF
-     - 0.36% (70 of 19,667)
+     - 0.30% (60 of 19,774)
    * - hold buffers
      - at most 560, 270 before scan inputs
      - the hold buffer count on the final database
-     - 319, 76 before scan inputs
+     - 290, 93 before scan inputs
    * - port registers from the mean clock arrival
      - within 30 ps
      - sign-off ``clocks`` (port skew at SS, FF and TT)
-     - 12.9 ps
+     - 18.3 ps
    * - floorplan
      - release 1.1's rules with four SRAMs, spares 1% to 2% of the cell area
      - the floorplan check with ``--srams 4``
-     - passes, spares 1.66% in 46 groups
+     - passes, spares 1.65% in 46 groups
+   * - density at placement
+     - every band within 10 points of the core
+     - the utilization script on the placed database
+     - core 55.3%, bands 53.2% to 62.1%
    * - scan and reset
      - every chain shifts, no control output unknown after reset
      - the scan shift and four-state reset simulations

@@ -49,16 +49,18 @@ g1250_c,grade's synthesis at 800 ps,final (swaps over the slew limit taken back)
 so_g1250_c,g1250_c,signoff (lock electrical slack),0.046185,0,0.010483,,,,,layout_g1250.rst
 so_g1250_rec,g1250_c,signoff (whole run with --record),0.046185,0,0.010483,0,0,3619.9,24766,layout_g1250.rst
 so_release13,release 1.1, its ECO and the 1.25 GHz grade (commit b936b94),make signoff --release (all three passed),0.046185,0,0.010483,0,0,3619.9,24766,signoff_release13.rst
-t16_a,derivative's synthesis at 941 ps (17802 cells),final (release 1.1's scripts and the derivative's settings),0.0502,0,0.0089,0,0,2818.4,19790,layout_t16.rst
+t16_a,derivative's synthesis at 941 ps (17802 cells),final (release 1.1's scripts and the derivative's settings),0.0502,0,0.0089,0,0,2818.4,,layout_t16.rst
 so_t16_a,t16_a,signoff (whole run; removal in shift mode at TT -0.9 ps; 7.376 mW),0.059558,0,-0.000893,0,0,2818.4,,layout_t16.rst
 t16_b,derivative's synthesis at 941 ps,final (shift-mode removal exception; south pins scaled),0.0501,0,,0,0,2902.8,,layout_t16.rst
 so_t16_b,t16_b,signoff (whole run; goals failed on power 7.444 mW),0.056564,0,0.006619,0,0,2902.8,,layout_t16.rst
 t16_c,derivative's synthesis at 941 ps,final (south pins in release 1.1's order),0.0503,0,,0,0,,,layout_t16.rst
 so_t16_pwr_c,t16_c,signoff power only (7.500 mW),,,,,,,,layout_t16.rst
-t16_rvt,derivative's synthesis at 941 ps,final (RVT clock trees),0.0500,0,,0,0,,,layout_t16.rst
+t16_rvt,derivative's synthesis at 941 ps,final (t16_c with RVT clock trees),0.0500,0,,0,0,,,layout_t16.rst
 so_t16_pwr_rvt,t16_rvt,signoff power only (7.538 mW),,,,,,,,layout_t16.rst
-t16_d,derivative's synthesis at 941 ps,final (placement packed to 70%),0.0501,0,0.0076,0,0,2861.6,19667,layout_t16.rst
+t16_d,derivative's synthesis at 941 ps,final (placement packed to 70%; placement check fails on the bands),0.0501,0,0.0076,0,0,2861.6,19667,layout_t16.rst
 so_t16_d,t16_d,signoff (whole run; power goal open at 7.318 mW),0.057775,0,0.00792,0,0,2861.6,19667,layout_t16.rst
-t16_nt,derivative's synthesis at 941 ps,final (placement at 70% and trees without timing),0.0500,0,,0,0,,,layout_t16.rst
+t16_d60,derivative's synthesis at 941 ps,placed (packed to 60%; placement check fails on the west band),,,,,,,,layout_t16.rst
+t16_nt,derivative's synthesis at 941 ps,final (t16_d with trees built without timing),0.0500,0,,0,0,,,layout_t16.rst
 so_t16_pwr_nt,t16_nt,signoff power only (7.365 mW),,,,,,,,layout_t16.rst
-so_t16_rec,t16_d,signoff (whole run with --record; SIGNOFF OPEN on the power goal 7.318 mW),0.057775,0,0.00792,0,0,2861.6,19667,layout_t16.rst
+t16_e,derivative's synthesis at 941 ps,final (t16_c with trees built without timing; kept),0.0501,0,0.0073,0,0,2880.6,19774,layout_t16.rst
+so_t16_rec,t16_e,signoff (whole run with --record; SIGNOFF OPEN on the power goal 7.436 mW),0.058626,0,0.004724,0,0,2880.6,19774,layout_t16.rst

@@ -52,18 +52,18 @@ bwl_fir_eco1,timed_endpoints,14242
 bwl_fir_eco1,wire_length_um,144631
 bwl_fir_t16,bench_latency_cycles,7
 bwl_fir_t16,bench_samples_per_cycle,4
-bwl_fir_t16,cell_area_um2,2861.6
+bwl_fir_t16,cell_area_um2,2880.59
 bwl_fir_t16,core_area_um2,6465.87
 bwl_fir_t16,die_area_um2,6465.87
 bwl_fir_t16,excepted_endpoints,692
 bwl_fir_t16,exceptions,19
-bwl_fir_t16,hold_slack_ns,0.00792
+bwl_fir_t16,hold_slack_ns,0.004724
 bwl_fir_t16,latency_spread_cycles,0
 bwl_fir_t16,max_delays_ns,4.941
 bwl_fir_t16,period_ns,0.941
-bwl_fir_t16,power_mw,16.5258
-bwl_fir_t16,setup_slack_ns,0.057775
-bwl_fir_t16,standard_cell_power_mw,7.31761
+bwl_fir_t16,power_mw,16.6444
+bwl_fir_t16,setup_slack_ns,0.058626
+bwl_fir_t16,standard_cell_power_mw,7.43623
 bwl_fir_t16,synth_cells,17802
 bwl_fir_t16,timed_endpoints,11550
-bwl_fir_t16,wire_length_um,98775.9
+bwl_fir_t16,wire_length_um,115525

@@ -19,7 +19,7 @@ Release 1.4 is the 16-tap derivative: release 1.2's function at 16 taps, with
 release 1.1's scripts in an outline of 98.550 um by 65.610 um derived from its
 own synthesis, with release 1.1's 202 pins on the same sides and layers and in
 the same order. Its views name the cell `bwl_fir_t16`. It meets every target
-of its limits but the standard cells' power, 7.32 mW against 7.0 mW, which
+of its limits but the standard cells' power, 7.44 mW against 7.0 mW, which
 stands open in `signoff/pending` with its cause (`runs/layout_t16.rst`).
 Release 1.4 is not yet released.
 
@@ -61,26 +61,26 @@ out a release by its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample clock, setup at SS, 0.63 V, 100 C, 5% OCV | 0.941 ns, slack >= 47 ps | +0.058 ns | so_t16_rec |
-| Hold at SS and FF, both modes | slack >= 0 | +0.008 ns (FF) | so_t16_rec |
-| Worst pipeline stage (stage table) | every row >= 47 ps | +50.1 ps (`pp`, `csa`, `rnd`) | t16_d |
+| Sample clock, setup at SS, 0.63 V, 100 C, 5% OCV | 0.941 ns, slack >= 47 ps | +0.059 ns | so_t16_rec |
+| Hold at SS and FF, both modes | slack >= 0 | +0.005 ns (FF) | so_t16_rec |
+| Worst pipeline stage (stage table) | every row >= 47 ps | +50.1 ps (`pp`) | t16_e |
 | Function | release 1.2's at 16 taps, ID 0x4257_0110, ERROR from 0xC00 | 12 testbench runs at 0.941 ns, netlists proved equal to the derivative's RTL | so_t16_rec |
 | Latency, port to port | fixed, at most 10 cycles | 7 cycles in all 12 runs | so_t16_rec |
 | Throughput | 4 samples a cycle | 4.0 | so_t16_rec |
-| Cells | under 40,000 | 17,802 synthesized, 19,667 placed | so_t16_rec |
-| Die area | 6,440 to 6,505 um² (53% at the start) | 6,465.9 um², 98.550 x 65.610 um, notch 29.592 x 26.460 um; 52.98% | so_t16_rec, t16_d |
-| Pins | release 1.1's sides, layers, order and supply pitch | 202 pins, order equal on three sides | t16_d |
-| Standard cells' power, workload | at most 7.0 mW | 7.32 mW, missed and pending | so_t16_rec |
+| Cells | under 40,000 | 17,802 synthesized, 19,774 placed | so_t16_rec |
+| Die area | 6,440 to 6,505 um² (53% at the start) | 6,465.9 um², 98.550 x 65.610 um, notch 29.592 x 26.460 um; 52.98% | so_t16_rec, t16_e |
+| Pins | release 1.1's sides, layers, order and supply pitch | 202 pins, order equal on three sides | t16_e |
+| Standard cells' power, workload | at most 7.0 mW | 7.44 mW, missed and pending | so_t16_rec |
 | Static IR drop, block's share | at most 1% | 0.60% (VDD) | so_t16_rec |
-| SLVT share | at most 32% | 0.36% | t16_d |
-| Hold buffers | at most 560, at most 270 before scan inputs | 319, 76 before scan inputs | t16_d |
-| Spare cells | 1% to 2% of the cell area, in 1.1's regions | 46 groups of 10, 1.66% | t16_d |
-| Port registers from the mean clock arrival | within 30 ps | 12.9 ps | so_t16_rec |
+| SLVT share | at most 32% | 0.30% | t16_e |
+| Hold buffers | at most 560, at most 270 before scan inputs | 290, 93 before scan inputs | t16_e |
+| Spare cells | 1% to 2% of the cell area, in 1.1's regions | 46 groups of 10, 1.65% | t16_e |
+| Port registers from the mean clock arrival | within 30 ps | 18.3 ps | so_t16_rec |
 | DRC, LVS, routing | clean | 0 markers, 0 router violations | so_t16_rec |
 | Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 100% and 95% | so_t16_rec |
 
 The derivative's table comes from its recorded sign-off run `so_t16_rec` and
-from `make t16-own-checks` on the same layout (run `t16_d`).
+from `make t16-own-checks` on the same layout (run `t16_e`).
 `runs/layout_t16.rst` records the attempts, the power by group and the
 comparison with release 1.1.
 
@@ -164,22 +164,23 @@ as `doc/design_review.rst` lists.
 ## Release 1.4
 
 Release 1.4 is the 16-tap derivative, with the configuration
-`signoff/bwl_fir_t16.toml`, its layout run `t16_d` and its recorded sign-off
+`signoff/bwl_fir_t16.toml`, its layout run `t16_e` and its recorded sign-off
 run `so_t16_rec` (`runs/layout_t16.rst`). It is not yet released.
 
 - Changed: TAPS 16, four banks and SRAMs, a 28-bit phase sum, ID 0x4257_0110
   and ERROR from 0xC00 to 0xFFF. The outline follows the specification's rule
   from the derivative's synthesis and is frozen at 98.550 um wide. The south
-  pins keep release 1.1's order on the narrower edge, global placement is
-  packed to 70%, and the shift-mode constraints carry the functional mode's
-  removal exception on the reset synchronizers. The views name the cell
+  pins keep release 1.1's order on the narrower edge, the clock trees are
+  built without the tree builder's timing mode, and the shift-mode
+  constraints carry the functional mode's removal exception on the reset
+  synchronizers. The views name the cell
   `bwl_fir_t16`. No RTL change was needed.
 - How it is kept: the derivative's sources are a copy in `build/t16/` made
   from release 1.1's with the patches of `eco/` and then of `t16/`, and
   `t16/settings.mk` holds every layout setting in which it differs. `make
   release-def release12-def release13-def` shows that release 1.1's, the
   ECO's and the grade's final DEFs are still those of their release runs.
-- Open: the standard cells take 7.32 mW against the 7.0 mW goal, because the
+- Open: the standard cells take 7.44 mW against the 7.0 mW goal, because the
   derivative's nets toggle 5% to 13% more often in the workload than release
   1.1's, which the bound's scaling by cell counts leaves out
   (`signoff/pending`). The notch is smaller than release 1.1's, and the
