@@ -32,11 +32,17 @@ passing and every view read back. It also showed that release 1.1's and the
 ECO's final DEFs are still those of runs ``so_release11`` and
 ``so_release12`` byte for byte, so their views stand as described above.
 
-The views of the 16-tap derivative ``bwl_fir_t16`` are those of release 1.4
-(section `Release 1.4: the 16-tap derivative`_), which is not yet released.
-Its figures come from its recorded sign-off run ``so_t16_rec``. Its standard
-cells take 7.44 mW against the 7.0 mW goal, which stands open in
-``signoff/pending``.
+The views of the 16-tap derivative ``bwl_fir_t16`` are those of release 1.4,
+commit ``4673971`` (section `Release 1.4: the 16-tap derivative`_). ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit (run
+``so_release14``) rebuilt all four levels, wrote the derivative's views into
+``build/t16/handoff/``, read every view back and passed every own check, and
+showed that the final DEFs of release 1.1, the ECO and the grade are still
+those of their release runs. Release 1.1, the ECO and the grade gave SIGNOFF
+PASS. The derivative is not signed off: its standard cells take 7.44 mW
+against the 7.0 mW goal, which stands open in ``signoff/pending``, and under
+the release bars its run fails on that goal alone. Its figures come from its
+recorded sign-off run ``so_t16_rec``, which ``so_release14`` repeated.
 
 The sections below describe the views of release 1.1, commit ``6ee9b15``,
 built by ``make handoff`` and signed off in run ``so_release11``, and they hold

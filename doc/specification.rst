@@ -1342,7 +1342,10 @@ derivative has an outline of its own, sized for 53% at the start. Its level
 and sign-off configuration are ``bwl_fir_t16``, and its hand-off views name
 the cell ``bwl_fir_t16``, so that a chip library can hold it beside release
 1.1's ``bwl_fir``. Release 1.1, its ECO and the 1.25 GHz grade stay as they
-are.
+are. Release 1.4 is commit ``4673971``, run through the whole sign-off in run
+``so_release14``, and its figures were recorded in run ``so_t16_rec``. It
+meets every target but the power goal, which stands open (see `Power of the
+derivative`_), so the derivative is not signed off.
 
 .. list-table:: Derivative against release 1.1
    :header-rows: 1

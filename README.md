@@ -21,7 +21,13 @@ own synthesis, with release 1.1's 202 pins on the same sides and layers and in
 the same order. Its views name the cell `bwl_fir_t16`. It meets every target
 of its limits but the standard cells' power, 7.44 mW against 7.0 mW, which
 stands open in `signoff/pending` with its cause (`runs/layout_t16.rst`).
-Release 1.4 is not yet released.
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+`4673971` (run `so_release14`) rebuilt release 1.1, its ECO, the grade and the
+derivative, gave SIGNOFF PASS for the first three, kept their final DEFs byte
+for byte, and passed every own check, proof and view read-back of all four.
+Under the release bars the derivative's run fails on its open power goal
+alone, so the derivative is released with that goal open and is not signed
+off (`runs/signoff_release14.rst`).
 
 Release 1.3 is the 1.25 GHz grade: release 1.2's function with `clk` at
 800 ps, laid out anew by release 1.1's scripts with the grade's constraints
@@ -51,6 +57,7 @@ same commits and runs in their status, and both documents change together.
 | 1.1 | `6ee9b15` | `so_release11` | power and area recovery, spare cells, hand-off corrections |
 | 1.2 | `d37a648` | `so_release12` | symmetric clamp, metal-only ECO on 1.1 |
 | 1.3 | `b936b94` | `so_release13` | 1.25 GHz grade with 1.2's function, in 1.1's outline and pins |
+| 1.4 | `4673971` | `so_release14` | 16-tap derivative `bwl_fir_t16` with four SRAMs, in an outline of its own; power goal open |
 
 Releases are named by commit and run. The repository keeps no tags, so check
 out a release by its commit.
@@ -163,9 +170,10 @@ as `doc/design_review.rst` lists.
 
 ## Release 1.4
 
-Release 1.4 is the 16-tap derivative, with the configuration
-`signoff/bwl_fir_t16.toml`, its layout run `t16_e` and its recorded sign-off
-run `so_t16_rec` (`runs/layout_t16.rst`). It is not yet released.
+Release 1.4 is commit `4673971`, the 16-tap derivative. Its release run is
+`so_release14` (`runs/signoff_release14.rst`), its layout run `t16_e` and its
+recorded sign-off run `so_t16_rec` (`runs/layout_t16.rst`), with the
+configuration `signoff/bwl_fir_t16.toml`.
 
 - Changed: TAPS 16, four banks and SRAMs, a 28-bit phase sum, ID 0x4257_0110
   and ERROR from 0xC00 to 0xFFF. The outline follows the specification's rule
