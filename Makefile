@@ -30,6 +30,9 @@ SHELL := /bin/bash
 
 CONFIG ?= signoff/bwl_fir.toml
 
+# Stages follow their inputs' content and their settings (flow/content.mk)
+include flow/content.mk
+
 include tools/tools.mk
 
 .PHONY: ci synth equiv-synth early-synth bench mutants function-checks handoff

@@ -18,7 +18,7 @@ eco-copy: $(ECO_DIR)/design.json
 
 # Copy release 1.1's sources, apply the patches in order, then let the
 # patched model write the test cases again
-$(ECO_DIR)/design.json: $(ECO_PATCHES) $(ECO_SOURCES)
+$(ECO_DIR)/design.json: $(call content,$(ECO_PATCHES) $(ECO_SOURCES))
 	rm -rf $(addprefix $(ECO_DIR)/,rtl tb tests model design.json doc constraints flow)
 	mkdir -p $(ECO_DIR)
 	cp -r --parents $(ECO_COPIED) $(ECO_DIR)/
@@ -66,7 +66,10 @@ eco: $(ECO_FINAL)/bwl_fir.gds
 # The flow's targets on the ECO's layout run in a second make, which must
 # not make the ECO itself again
 ifeq ($(FLOW_FINAL_GIVEN),)
-$(ECO_LAYOUT) &: flow/eco_saturation.tcl $(FLOW_COMMON) $(FUNC_SDC) $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef
+SETTINGS_eco_saturation = $(FLOW_SETTINGS)
+
+$(ECO_LAYOUT) &: $(call content,flow/eco_saturation.tcl $(FLOW_COMMON) $(FUNC_SDC)) $(call settings,$(ECO_FLOW),eco_saturation) \
+		$(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef
 	@test -n "$(PNR)" || { echo "eco: PNR is not set; tools/tools.mk names the layout tool" >&2; exit 1; }
 	mkdir -p $(ECO_FLOW)/logs
 	FLOW_OUT=$(ECO_FLOW) ECO_START=$(FLOW_DIR) FLOW_SDC=$(FUNC_SDC) $(PNR) flow/eco_saturation.tcl 2>&1 \

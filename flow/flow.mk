@@ -46,12 +46,39 @@ FLOW_CLOCK_FLAVOUR ?=
 # Flip-flops that take the LVT scan twin, by name pattern; the others take RVT
 FLOW_LVT_FLOPS ?=
 
+# Hold ECO: margin at FF in ps, rounds of repair, and the floor of setup
+# slack in ps that a repair may leave
+FLOW_HOLD_MARGIN ?= 5.0
+FLOW_HOLD_ROUNDS ?= 3
+FLOW_HOLD_FLOOR ?= 0.0
+
 export PLATFORM_DIR FLOW_THREADS FLOW_DIE_WIDTH FLOW_PIN_WIDTH FLOW_POWER_MARGIN FLOW_CTS_MARGIN FLOW_CTS_OPTIONS FLOW_CLOCK_FLAVOUR FLOW_PLACE_DENSITY FLOW_LVT_FLOPS
+export FLOW_HOLD_MARGIN FLOW_HOLD_ROUNDS FLOW_HOLD_FLOOR
 export FLOW_OUT = $(FLOW_DIR)
 export FLOW_NETLIST = $(SYNTH_NETLIST)
 
+# Settings that each stage reads (flow/content.mk): every stage reads the
+# kit and the thread count, with which results repeat exactly
+FLOW_SETTINGS = PLATFORM_DIR FLOW_THREADS
+SETTINGS_1_floorplan = $(FLOW_SETTINGS) FLOW_DIE_WIDTH FLOW_PIN_WIDTH
+SETTINGS_2_pdn = $(FLOW_SETTINGS)
+SETTINGS_3_scan = $(FLOW_SETTINGS) FLOW_LVT_FLOPS
+SETTINGS_5_place = $(FLOW_SETTINGS) FLOW_PLACE_DENSITY
+SETTINGS_6_cts = $(FLOW_SETTINGS) FLOW_CTS_MARGIN FLOW_CTS_OPTIONS FLOW_CLOCK_FLAVOUR
+SETTINGS_6_shift = $(FLOW_SETTINGS)
+SETTINGS_7_route = $(FLOW_SETTINGS) FLOW_POWER_MARGIN
+SETTINGS_7_power = $(FLOW_SETTINGS) FLOW_POWER_MARGIN
+SETTINGS_7_eco = $(FLOW_SETTINGS) FLOW_HOLD_MARGIN FLOW_HOLD_ROUNDS FLOW_HOLD_FLOOR
+SETTINGS_8_final = $(FLOW_SETTINGS)
+SETTINGS_reports = $(FLOW_SETTINGS)
+SETTINGS_views = $(FLOW_SETTINGS)
+SETTINGS_gds = PLATFORM_DIR
+
+# Prerequisites of a stage: its scripts and constraints by content, and its
+# settings: $(call stage_inputs,STAGE,FILES)
 FLOW_COMMON = flow/load.tcl flow/bands.tcl
-FLOW_INPUTS = $(FLOW_COMMON) $(FLOW_SDC) $(FUNC_SDC)
+FLOW_INPUTS = $(call content,$(FLOW_COMMON) $(FLOW_SDC) $(FUNC_SDC))
+stage_inputs = $(call content,$(2)) $(FLOW_INPUTS) $(call settings,$(FLOW_DIR),$(1))
 
 # Run one stage with its log: $(call run_stage,SCRIPT,LOG,VARIABLES). PNR,
 # from tools/tools.mk, runs the layout tool on one script and exits.
@@ -74,48 +101,50 @@ power: $(FLOW_DIR)/7_power.odb
 eco: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/reports/7_eco.summary
 final: $(FINAL_DIR)/bwl_fir.gds $(FLOW_DIR)/reports/8_final.summary
 
-$(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_INPUTS) $(SYNTH_NETLIST)
+$(FLOW_DIR)/1_floorplan.odb: $(call stage_inputs,1_floorplan,flow/floorplan.tcl $(SYNTH_NETLIST))
 	$(call run_stage,flow/floorplan.tcl,1_floorplan)
 
-$(FLOW_DIR)/2_pdn.odb: flow/pdn.tcl $(FLOW_INPUTS) $(FLOW_DIR)/1_floorplan.odb
+$(FLOW_DIR)/2_pdn.odb: $(call stage_inputs,2_pdn,flow/pdn.tcl) $(FLOW_DIR)/1_floorplan.odb
 	$(call run_stage,flow/pdn.tcl,2_pdn)
 
-$(FLOW_DIR)/3_scan.odb: flow/scan_swap.tcl $(FLOW_INPUTS) $(FLOW_DIR)/2_pdn.odb
+$(FLOW_DIR)/3_scan.odb: $(call stage_inputs,3_scan,flow/scan_swap.tcl) $(FLOW_DIR)/2_pdn.odb
 	$(call run_stage,flow/scan_swap.tcl,3_scan)
 
 # Global placement, stitching, repair and legalization; 4_global is saved on
 # the way
-$(FLOW_DIR)/5_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_INPUTS) $(FLOW_DIR)/3_scan.odb
+$(FLOW_DIR)/5_place.odb: $(call stage_inputs,5_place,flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl) \
+		$(FLOW_DIR)/3_scan.odb
 	$(call run_stage,flow/place.tcl,5_place)
 
 $(FLOW_DIR)/5_place.def $(FLOW_DIR)/5_place.v: $(FLOW_DIR)/5_place.odb
 
 # Clock trees, then setup and hold repair behind them
-$(FLOW_DIR)/6_cts.odb: flow/cts.tcl flow/scan_order.tcl $(FLOW_INPUTS) $(FLOW_DIR)/5_place.odb
+$(FLOW_DIR)/6_cts.odb: $(call stage_inputs,6_cts,flow/cts.tcl flow/scan_order.tcl) $(FLOW_DIR)/5_place.odb
 	$(call run_stage,flow/cts.tcl,6_cts)
 
 # Hold repair against the scan shift constraints
-$(FLOW_DIR)/6_shift.odb: flow/shift_hold.tcl $(FLOW_INPUTS) $(SHIFT_SDC) $(FLOW_DIR)/6_cts.odb
+$(FLOW_DIR)/6_shift.odb: $(call stage_inputs,6_shift,flow/shift_hold.tcl $(SHIFT_SDC)) $(FLOW_DIR)/6_cts.odb
 	$(call run_stage,flow/shift_hold.tcl,6_shift,FLOW_SDC=$(SHIFT_SDC))
 
 # Global route, repair, fill and detailed route
-$(FLOW_DIR)/7_route.odb: flow/route.tcl $(FLOW_INPUTS) $(FLOW_DIR)/6_shift.odb
+$(FLOW_DIR)/7_route.odb: $(call stage_inputs,7_route,flow/route.tcl) $(FLOW_DIR)/6_shift.odb
 	$(call run_stage,flow/route.tcl,7_route)
 
 # Power recovery on the extracted wires at SS, by RVT swaps that need no
 # new routing
-$(FLOW_DIR)/7_power.odb: flow/power_swap.tcl $(FLOW_INPUTS) $(FLOW_DIR)/7_route.odb
+$(FLOW_DIR)/7_power.odb: $(call stage_inputs,7_power,flow/power_swap.tcl) $(FLOW_DIR)/7_route.odb
 	$(call run_stage,flow/power_swap.tcl,7_power)
 
 # Hold repair on the extracted wires at FF alone, and its routing
-$(FLOW_DIR)/7_eco.odb: flow/hold_eco.tcl $(FLOW_INPUTS) $(FLOW_DIR)/7_power.odb
+$(FLOW_DIR)/7_eco.odb: $(call stage_inputs,7_eco,flow/hold_eco.tcl) $(FLOW_DIR)/7_power.odb
 	$(call run_stage,flow/hold_eco.tcl,7_eco)
 
 # Final database, netlist and parasitics, then the GDS. FLOW_FINAL_GIVEN
 # names a layout that another stage wrote, such as an ECO's, whose views
 # and checks are then made here.
 ifeq ($(FLOW_FINAL_GIVEN),)
-$(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(FINAL_DIR)/bwl_fir.def &: flow/final.tcl $(FLOW_INPUTS) $(FLOW_DIR)/7_eco.odb
+$(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(FINAL_DIR)/bwl_fir.def &: $(call stage_inputs,8_final,flow/final.tcl) \
+		$(FLOW_DIR)/7_eco.odb
 	$(call run_stage,flow/final.tcl,8_final)
 else
 $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(FINAL_DIR)/bwl_fir.def:
@@ -123,7 +152,8 @@ $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef $(FINAL_DIR)/bwl_fir.def:
 	@exit 1
 endif
 
-$(FINAL_DIR)/bwl_fir.gds: flow/merge_gds.py $(FINAL_DIR)/bwl_fir.def $(FINAL_DIR)/bwl_fir_outline.json
+$(FINAL_DIR)/bwl_fir.gds: $(call content,flow/merge_gds.py) $(call settings,$(FLOW_DIR),gds) $(FINAL_DIR)/bwl_fir.def \
+		$(FINAL_DIR)/bwl_fir_outline.json
 	$(PYTHON_EXE) flow/merge_gds.py --platform $(PLATFORM_DIR) --def $(FINAL_DIR)/bwl_fir.def \
 		--outline $(FINAL_DIR)/bwl_fir_outline.json --out $@ 2>&1 | tee $(FLOW_LOGS)/gds.log
 
@@ -131,15 +161,15 @@ $(FINAL_DIR)/bwl_fir.gds: flow/merge_gds.py $(FINAL_DIR)/bwl_fir.def $(FINAL_DIR
 include flow/views.mk
 
 # Timing of a stage at SS and FF against the functional constraints
-$(FLOW_DIR)/reports/%.summary: $(FLOW_DIR)/%.odb flow/timing.tcl flow/report.tcl $(FLOW_INPUTS)
+$(FLOW_DIR)/reports/%.summary: $(FLOW_DIR)/%.odb $(call stage_inputs,reports,flow/timing.tcl flow/report.tcl)
 	$(call run_stage,flow/timing.tcl,$*_timing,FLOW_SDC=$(FUNC_SDC) REPORT_STAGE=$* REPORT_TREE=$(if $(filter 5_place 4_global,$*),0,1))
 
 # Facts of a stage for the project's own checks
-$(FLOW_DIR)/%.json: $(FLOW_DIR)/%.odb flow/dump.tcl $(FLOW_INPUTS)
+$(FLOW_DIR)/%.json: $(FLOW_DIR)/%.odb $(call stage_inputs,reports,flow/dump.tcl)
 	$(call run_stage,flow/dump.tcl,$*_dump,FLOW_SDC=$(FUNC_SDC) DUMP_STAGE=$*)
 
 # Hold buffers of a stage by the class of their endpoint
-$(FLOW_DIR)/reports/%.hold_buffers.csv: $(FLOW_DIR)/%.odb flow/hold_buffers.tcl $(FLOW_INPUTS)
+$(FLOW_DIR)/reports/%.hold_buffers.csv: $(FLOW_DIR)/%.odb $(call stage_inputs,reports,flow/hold_buffers.tcl)
 	$(call run_stage,flow/hold_buffers.tcl,$*_hold_buffers,HOLD_STAGE=$*)
 
 .PHONY: hold-buffers

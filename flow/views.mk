@@ -9,18 +9,18 @@ VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(FINA
 views: $(FINAL_DIR)/bwl_fir.lef $(VIEW_LIBS)
 
 # Abstract as the layout tool writes it, the bounding box, with the outline
-$(FINAL_DIR)/bwl_fir_box.lef $(FINAL_DIR)/bwl_fir_outline.json &: flow/views.tcl flow/bands.tcl $(FLOW_DIR)/8_final.odb
+$(FINAL_DIR)/bwl_fir_box.lef $(FINAL_DIR)/bwl_fir_outline.json &: $(call stage_inputs,views,flow/views.tcl) $(FLOW_DIR)/8_final.odb
 	$(call run_stage,flow/views.tcl,views_lef,VIEW_KIND=lef)
 
 # Abstract with the notch cut out of every layer and the outline on OVERLAP
-$(FINAL_DIR)/bwl_fir.lef: flow/notch_lef.py $(FINAL_DIR)/bwl_fir_box.lef $(FINAL_DIR)/bwl_fir_outline.json
+$(FINAL_DIR)/bwl_fir.lef: $(call content,flow/notch_lef.py) $(FINAL_DIR)/bwl_fir_box.lef $(FINAL_DIR)/bwl_fir_outline.json
 	python3 flow/notch_lef.py $(FINAL_DIR)/bwl_fir_box.lef --outline $(FINAL_DIR)/bwl_fir_outline.json --out $@
 
 # Constraints of a mode without the ports' driving cell, which
 # write_timing_model would count into every arc
-$(FINAL_DIR)/bwl_fir_%_views.sdc: $(CONSTRAINTS_DIR)/bwl_fir_%.sdc
+$(FINAL_DIR)/bwl_fir_%_views.sdc: $(call content,$(FUNC_SDC) $(SHIFT_SDC))
 	mkdir -p $(FINAL_DIR)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $(CONSTRAINTS_DIR)/bwl_fir_$*.sdc > $@
 
 # SRAM views for the models alone. The model writer leaves derates out and
 # the chip applies its own 5% to the model, while the block derates the
@@ -33,14 +33,14 @@ $(FINAL_DIR)/bwl_fir_%_views.sdc: $(CONSTRAINTS_DIR)/bwl_fir_%.sdc
 # leaves them alone.
 VIEW_WORK = $(FLOW_DIR)/views
 
-$(VIEW_WORK)/fakeram7_64x28_%.lib: flow/sram_liberty.py $(FUNC_SDC) $(SHIFT_SDC)
+$(VIEW_WORK)/fakeram7_64x28_%.lib: $(call content,flow/sram_liberty.py $(FUNC_SDC) $(SHIFT_SDC)) $(call settings,$(FLOW_DIR),views)
 	mkdir -p $(dir $@)
 	python3 flow/sram_liberty.py $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib --sdc $(FUNC_SDC) $(SHIFT_SDC) \
 		--edge $* --out $@
 
 # Liberty of each mode, corner and SRAM scaling, each from a session of its
 # own: $(call model_rules,MODE,EDGE)
-VIEW_MODEL = flow/views.tcl $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef
+VIEW_MODEL = $(call stage_inputs,views,flow/views.tcl) $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/8_final.spef
 
 define model_rules
 $(VIEW_WORK)/bwl_fir_$(1)_%_$(2).lib: $(VIEW_MODEL) $(VIEW_WORK)/fakeram7_64x28_$(2).lib $(FINAL_DIR)/bwl_fir_$(1)_views.sdc
@@ -50,7 +50,7 @@ endef
 $(foreach mode,$(VIEW_MODES),$(foreach edge,late early,$(eval $(call model_rules,$(mode),$(edge)))))
 
 # Each model from its late and early versions
-$(FINAL_DIR)/bwl_fir_%.lib: flow/merge_models.py $(VIEW_WORK)/bwl_fir_%_late.lib $(VIEW_WORK)/bwl_fir_%_early.lib
+$(FINAL_DIR)/bwl_fir_%.lib: $(call content,flow/merge_models.py) $(VIEW_WORK)/bwl_fir_%_late.lib $(VIEW_WORK)/bwl_fir_%_early.lib
 	python3 flow/merge_models.py $(VIEW_WORK)/bwl_fir_$*_late.lib $(VIEW_WORK)/bwl_fir_$*_early.lib --out $@
 
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach edge,late early,\
@@ -64,6 +64,7 @@ $(FINAL_DIR)/bwl_fir_%.lib: flow/merge_models.py $(VIEW_WORK)/bwl_fir_%_late.lib
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_NAME ?= bwl_fir
 VIEW_CELL ?= bwl_fir
+SETTINGS_handoff = VIEW_CELL
 READ_DIR = $(HANDOFF_DIR)/read_back
 HANDOFF_BUILT = $(HANDOFF_NAME).gds $(HANDOFF_NAME).lef $(HANDOFF_NAME).v $(HANDOFF_NAME).spef \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_NAME)_$(mode)_$(corner).lib))
@@ -89,7 +90,8 @@ $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_BUILT)): $(HANDOFF_DIR)/$(HANDOFF_NAME)%: 
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 else
-$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_BUILT)): $(HANDOFF_DIR)/$(HANDOFF_NAME)%: $(FINAL_DIR)/bwl_fir% flow/view_names.py
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_BUILT)): $(HANDOFF_DIR)/$(HANDOFF_NAME)%: $(FINAL_DIR)/bwl_fir% $(call content,flow/view_names.py) \
+		$(call settings,$(HANDOFF_DIR),handoff)
 	mkdir -p $(HANDOFF_DIR)
 	$(PYTHON_EXE) flow/view_names.py $< --kind $(subst .,,$(suffix $@)) --name $(VIEW_CELL) --out $@
 endif

@@ -19,7 +19,7 @@ g1250-copy: $(G1250_DIR)/design.json
 
 # Copy release 1.1's sources, apply the ECO's patches and then the grade's,
 # and let the patched model write the test cases again
-$(G1250_DIR)/design.json: $(ECO_PATCHES) $(G1250_PATCHES) $(ECO_SOURCES)
+$(G1250_DIR)/design.json: $(call content,$(ECO_PATCHES) $(G1250_PATCHES) $(ECO_SOURCES))
 	rm -rf $(addprefix $(G1250_DIR)/,rtl tb tests model design.json doc constraints flow)
 	mkdir -p $(G1250_DIR)
 	cp -r --parents $(ECO_COPIED) $(G1250_DIR)/

@@ -20,7 +20,7 @@ t16-copy: $(T16_DIR)/design.json
 
 # Copy release 1.1's sources, apply the ECO's patches and then the
 # derivative's, and let the patched model write the test cases again
-$(T16_DIR)/design.json: $(ECO_PATCHES) $(T16_PATCHES) $(ECO_SOURCES)
+$(T16_DIR)/design.json: $(call content,$(ECO_PATCHES) $(T16_PATCHES) $(ECO_SOURCES))
 	rm -rf $(addprefix $(T16_DIR)/,rtl tb tests model design.json doc constraints flow)
 	mkdir -p $(T16_DIR)
 	cp -r --parents $(ECO_COPIED) $(T16_DIR)/
