@@ -22,7 +22,10 @@ SYNTH_NETLIST = $(SYNTH_DIR)/bwl_fir.v
 SYNTH_SDC ?= constraints/bwl_fir_func.sdc
 SYNTHESIZE = SYNTH_SDC=$(SYNTH_SDC) $(SYNTH_TOOL) tools/synth.tcl
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL) $(SYNTH_SDC)
+# Settings that synthesis reads, tracked as flow/content.mk describes
+SETTINGS_synth = TAPS THREADS FLOW_HOME
+
+$(SYNTH_NETLIST): $(call content,tools/synth.tcl $(RTL) $(SYNTH_SDC)) $(call settings,$(SYNTH_DIR),synth)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) $(TAPS) $(SYNTH_DIR) $(THREADS) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
