@@ -35,7 +35,7 @@ $(ECO_RTL): $(ECO_DIR)/design.json
 # Synthesis of the patched RTL, for the equivalence of the ECO's netlist
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-$(ECO_SYNTH_NETLIST): tools/synth.tcl $(ECO_DIR)/design.json constraints/bwl_fir_func.sdc
+$(ECO_SYNTH_NETLIST): $(call content,tools/synth.tcl $(ECO_RTL) constraints/bwl_fir_func.sdc) $(call settings,$(ECO_SYNTH_DIR),synth)
 	mkdir -p $(ECO_SYNTH_DIR)
 	$(SYNTHESIZE) $(TAPS) $(ECO_SYNTH_DIR) $(THREADS) $(ECO_RTL) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
 
