@@ -105,6 +105,7 @@ signoff: final views eco-copy eco-synth eco eco-views g1250-views t16-views
 	$(MAKE) release13-def || status=1; \
 	signoff run $(T16_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bwl_fir_t16 || status=1; \
 	$(MAKE) t16-checks || status=1; \
+	$(MAKE) release14-def || status=1; \
 	exit $$status
 
 # Views for chip integration, each read back once (flow/views.mk)

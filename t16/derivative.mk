@@ -111,6 +111,14 @@ t16-checks:
 t16-equiv: $(T16_DIR)/design.json
 	$(T16_MAKE) equiv-final
 
+# The derivative's final DEF must stay that of its release run, so_release14
+RELEASE14_DEF_SUM = runs/release14_def.md5
+
+.PHONY: release14-def
+
+release14-def: $(T16_FINAL)/bwl_fir.def
+	$(call check_def_sum,$<,$(RELEASE14_DEF_SUM),1.4)
+
 # Pins of the derivative's abstract against release 1.1's: the same pins on
 # the same sides and layers, in the same order, on the same supply pitch. The
 # abstract is not a prerequisite, so a missing one fails in the comparison
@@ -174,4 +182,5 @@ t16-checks-bad: scripts/lef_compare.py scripts/lef_compare_cases.py
 	$(call expect_failure,hold_buffers_scan,$(T16_HOLD_SCAN),hold_buffer_count: FAIL: 271 hold buffers before scan inputs)
 	$(call expect_failure,five_srams,$(T16_FIVE_SRAMS),floorplan_check: FAIL: SRAM count: 4 fakeram7_64x28 of 4 macros, 5 wanted)
 	$(call expect_failure,stale_port_exception,$(T16_STALE_EXCEPTION),port_table: FAIL: the exception for hrdata\[8\] clock_to_output_min matches no difference)
+	$(call expect_failure,release14_def,$(MAKE) --no-print-directory release14-def T16_FINAL=$(FINAL_DIR),release-def: FAIL: .* has md5)
 	@echo "t16-checks-bad: PASS: every check of the derivative failed on its broken input, and the other copies passed"
