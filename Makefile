@@ -87,9 +87,10 @@ ci-t16:
 # 1.25 GHz grade and of the 16-tap derivative: for each, the sign-off
 # command, the project's own checks and the read-back of the hand-off views,
 # for the ECO the equivalence proofs, both testbenches on both netlists and
-# the mask comparison, and for release 1.1, the ECO and the grade the DEFs
-# of their release runs. These run even when one fails, so every miss is
-# reported in one pass. SIGNOFF_FLAGS=--release applies the release bars.
+# the mask comparison, and for every level the final DEF of its release
+# run, with release 1.3's grade rebuilt beside the current one. These run
+# even when one fails, so every miss is reported in one pass.
+# SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 signoff: final views eco-copy eco-synth eco eco-views g1250-views t16-views
@@ -102,6 +103,7 @@ signoff: final views eco-copy eco-synth eco eco-views g1250-views t16-views
 	$(MAKE) eco-checks || status=1; \
 	signoff run $(G1250_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bwl_fir_1250 || status=1; \
 	$(MAKE) g1250-checks || status=1; \
+	$(MAKE) release15-def || status=1; \
 	$(MAKE) release13-def || status=1; \
 	signoff run $(T16_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bwl_fir_t16 || status=1; \
 	$(MAKE) t16-checks || status=1; \

@@ -19,18 +19,19 @@ from a clean checkout of that commit (run ``so_release12``) rebuilt release
 1.1, made the ECO on its routed database and wrote the views of both into
 ``build/handoff/`` and ``build/eco1/handoff/``, and gave SIGNOFF PASS for both
 under the release bars, with every goal met, the project's own checks passing
-and every view read back. ``signoff/pending`` is empty. The README names the
-same commit and run, and both documents change together.
+and every view read back. ``signoff/pending`` is empty. *Release notes*,
+section "Release 1.2", names the same commit and run, and both documents
+change together.
 
-The views of the 1.25 GHz grade are those of release 1.3, commit
-``b936b94`` (section `Release 1.3: the 1.25 GHz grade`_). ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of that commit (run
-``so_release13``) rebuilt release 1.1, its ECO and the grade, wrote the
-grade's views into ``build/g1250/handoff/`` and gave SIGNOFF PASS for all
-three under the release bars, with every goal met, the project's own checks
-passing and every view read back. It also showed that release 1.1's and the
-ECO's final DEFs are still those of runs ``so_release11`` and
-``so_release12`` byte for byte, so their views stand as described above.
+The views of the 1.25 GHz grade are those of release 1.5 (sections `Release
+1.3: the 1.25 GHz grade`_ and `Release 1.5: the grade's clock trees`_). The
+grade's clock trees are now built without the tree builder's timing mode, so
+its layout, insertion delays, port arcs and power differ from release 1.3's,
+while its function, pins, outline and abstract do not. Its recorded sign-off
+run ``so_g1250_rec15`` gave SIGNOFF PASS with every goal met, and its own
+checks passed and every view was read back. Replace the views of release 1.3
+(commit ``b936b94``, run ``so_release13``) with these, and balance the chip's
+registers that talk to the grade again.
 
 The views of the 16-tap derivative ``bwl_fir_t16`` are those of release 1.4,
 commit ``4673971`` (section `Release 1.4: the 16-tap derivative`_). ``make
@@ -1106,7 +1107,10 @@ outline are those of release 1.1, so the chip's floorplan, pin access, grid
 and routing to the block take either grade unchanged. Use the views of one
 grade for all four channels. The grade was laid out anew from the same
 scripts, so its cells, wires and timing differ from release 1.1's everywhere
-inside the outline (``runs/layout_g1250.rst``).
+inside the outline (``runs/layout_g1250.rst``). The figures below are those
+of release 1.5's layout ``g1250_d`` and its recorded sign-off run
+``so_g1250_rec15``. *Release notes*, section "Release 1.3", keeps release
+1.3's.
 
 Views of the grade
 ~~~~~~~~~~~~~~~~~~
@@ -1132,7 +1136,7 @@ abstract and the four models are committed under ``views/g1250/``.
      - the same boundary, pins, labels, M8/M9 grid and SRAM places; every
        cell and wire inside is the grade's own
    * - ``bwl_fir_1250.v``, ``bwl_fir_1250.spef``
-     - the grade's netlist (24,771 instances) and its parasitics
+     - the grade's netlist (24,721 instances) and its parasitics
    * - SDC of each mode and corner
      - ``clk`` at 800 ps, and the bounds of ``rst_n``, the switch request and
        the acknowledge at 800 ps; every other constraint as release 1.1's
@@ -1143,7 +1147,7 @@ Port timing of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The models give the arcs below, worst over each group (``make
-g1250-handoff``, run ``g1250_c``). The block's own timing of the same ports
+g1250-handoff``, run ``g1250_d``). The block's own timing of the same ports
 agrees within 2 ps but for the exceptions of release 1.1 (``rst_n``, and the
 earliest clock to output of ``hrdata[8]``).
 
@@ -1157,34 +1161,34 @@ earliest clock to output of ``hrdata[8]``).
    * - ``adc_*``
      - setup
      - 81.3
-     - 35.2
+     - 70.8
    * - ``adc_*``
      - hold
      - 84.7
-     - 132.1
+     - 102.1
    * - ``out_*``
      - clock to output, max
      - 403.2
-     - 428.8
+     - 390.0
    * - ``out_*``
      - clock to output, min
      - 296.8
-     - 287.9
+     - 268.7
    * - bus inputs
      - setup
      - 457.4
-     - 431.4
+     - 504.4
    * - bus outputs
      - clock to output, max
      - 939.8
-     - 1,000.1
+     - 936.9
 
 At 800 ps the ADC word may arrive up to 375 ps after the mean clock arrival
 and the output is due 470 ps before the next edge, as at 941 ps. At SS the
-block keeps 153.1 ps on its worst input path, the ADC words included, and
-44.5 ps on its worst output path, both above the 40 ps margin (read-back of
-the hand-off netlist). The port registers lie within 12.0 ps of the
-mean clock arrival (sign-off run ``so_g1250_rec``).
+block keeps 152.9 ps on its worst input path, the ADC words included, and
+52.1 ps on its worst output path, both above the 40 ps margin (read-back of
+the hand-off netlist). The port registers lie within 13.3 ps of the
+mean clock arrival (sign-off run ``so_g1250_rec15``).
 
 Clock insertion of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1201,37 +1205,56 @@ Clock insertion of the grade
    * - ``clk``
      - 3,255 registers
      - 144.8 to 186.1
-     - 171.3 to 205.0
+     - 133.0 to 174.7
      - 86.9 to 110.8
-     - 101.4 to 123.0
+     - 81.5 to 103.8
    * - ``hclk``
      - 188 registers
      - 114.5 to 138.1
-     - 182.2 to 206.6
+     - 93.6 to 124.0
      - 63.4 to 75.0
-     - 99.8 to 111.2
+     - 51.4 to 68.2
    * - ``hclk``
      - 5 SRAMs
      - 138.3 to 147.2
-     - 178.7 to 209.1
+     - 122.7 to 135.3
      - 70.9 to 77.5
-     - 94.2 to 111.7
+     - 61.9 to 72.3
 
-The grade's trees are later than release 1.1's, the ``hclk`` tree by about
-70 ps at SS. Balance the four instances and the chip's registers that talk to
-them with the grade's figures, from the models' clock tree paths.
+The grade's trees now lie a little earlier than release 1.1's: ``clk`` by
+about 12 ps and ``hclk`` by 14 to 21 ps at SS (release 1.3's ``hclk`` came
+about 70 ps later). Balance the four instances and the chip's registers that
+talk to them with the grade's figures, from the models' clock tree paths.
 
 Power and IR drop of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the workload at 1.25 GHz the grade takes 21.46 mW (run ``so_g1250_rec``):
-the SRAMs' assumed 11.51 mW, as in release 1.1, and 9.95 mW in standard cells,
-of which 4.80 mW are flip-flops, 3.01 mW logic and 2.13 mW the clock trees.
-That is 1.99 pJ a sample, against 1.98 pJ in release 1.1 and 2.09 pJ in
-release 1.0. The block's static drop is 0.71% on ``VDD`` and 0.59% on
+In the workload at 1.25 GHz the grade takes 21.18 mW (run ``so_g1250_rec15``):
+the SRAMs' assumed 11.51 mW, as in release 1.1, and 9.67 mW in standard cells,
+of which 4.78 mW are flip-flops, 3.03 mW logic and 1.86 mW the clock trees.
+That is 1.93 pJ a sample, against 1.98 pJ in release 1.1 and 2.09 pJ in
+release 1.0. The block's static drop is 0.60% on ``VDD`` and 0.58% on
 ``VSS``, fed at its M9 pins, so the chip's grid keeps 2% of the 3% budget as
-for release 1.1. Each instance takes 1.5 mW more than release 1.1's 19.9 mW
+for release 1.1. Each instance takes 1.3 mW more than release 1.1's 19.9 mW
 at 1.0625 GHz.
+
+Release 1.5: the grade's clock trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 builds the grade's trees without the tree builder's timing mode,
+which had given ``hclk`` 42 buffers on 7 levels where release 1.1 has 21 on 4.
+The trees now have 142 buffers on 5 levels (``clk``) and 19 on 3 (``hclk``),
+and ``hclk`` reaches its registers within 25 ps of release 1.1's at SS, so the
+grade takes release 1.1's place in the chip's clock plan with little change.
+Sign-off figures moved as follows (run ``so_g1250_rec15`` against
+``so_g1250_rec``): setup +47.1 ps for +46.2, hold +2.1 ps for +10.5, 516 hold
+buffers for 486, 9.67 mW for 9.95, IR drop 0.60% for 0.71%. The abstract is
+release 1.1's byte for byte, as before.
+
+The worst hold figure, +2.1 ps, is the removal check of ``rst_n`` at the
+``hclk`` reset synchronizer in the ``shift`` mode at SS. In scan shift the
+chip holds ``rst_n`` high (section `Scan`_), so that edge does not occur
+there. In the ``func`` mode hold keeps +9.0 ps at FF and +27.9 ps at SS.
 
 Release 1.4: the 16-tap derivative
 ----------------------------------

@@ -1024,7 +1024,9 @@ Release 1.3 is a second speed grade of the block for a 5 GS/s ADC, with
 release 1.1's outline, pins, pin layers and order, supply pins and M8/M9 grid,
 so that the chip's floorplan takes either grade unchanged. Release 1.3 is
 commit ``b936b94``, signed off in run ``so_release13``, and its figures were
-recorded in run ``so_g1250_rec``.
+recorded in run ``so_g1250_rec``. Release 1.5 builds the grade's clock trees
+without the tree builder's timing mode and releases the grade again, with the
+figures of run ``so_g1250_rec15``.
 
 Sources
 ~~~~~~~
@@ -1117,6 +1119,13 @@ about 46 ps at 800 ps. The grade's output registers therefore take the LVT
 scan twin, and every other scan flip-flop stays RVT. The stage paths start
 from LVT, as synthesis gives them, and power recovery swaps to RVT only the
 cells whose paths keep 43 ps. SLVT cells may be at most 32% of all cells.
+
+The clock trees are built without the tree builder's timing mode
+(``FLOW_CTS_OPTIONS = -no_timing`` in ``g1250/settings.mk``). The grade
+stands in for release 1.1 in the chip's clock plan, so its ``hclk`` insertion
+at SS must lie within 25 ps of release 1.1's 114.5 to 138.1 ps at each end
+of its range. The timing mode gave ``hclk`` 42 buffers on 7 levels and 182.2
+to 206.6 ps in release 1.3, although no path needs the deeper tree.
 
 Power
 ~~~~~
@@ -1260,8 +1269,10 @@ Checks of the grade
 
 The grade's targets and the checks that measure them are those of release
 1.1, with the grade's limits. The figures come from the grade's recorded
-sign-off run ``so_g1250_rec`` and from ``make g1250-own-checks`` on the same
-layout (run ``g1250_c``, ``runs/layout_g1250.rst``).
+sign-off run ``so_g1250_rec15`` and from ``make g1250-own-checks`` and ``make
+g1250-handoff`` on the same layout (run ``g1250_d``,
+``runs/layout_g1250.rst``). Release 1.3's figures (``g1250_c``,
+``so_g1250_rec``) are in the same run record.
 
 .. list-table::
    :header-rows: 1
@@ -1274,23 +1285,27 @@ layout (run ``g1250_c``, ``runs/layout_g1250.rst``).
    * - setup at SS
      - at least 40 ps
      - sign-off goal
-     - +46.2 ps
+     - +47.1 ps
    * - hold at SS and FF, both modes
      - at least 0
      - sign-off ``slack``
-     - +10.5 ps at FF
+     - +2.1 ps (``shift`` at SS, ``rst_n`` removal), +9.0 ps in ``func``
    * - stage table
      - every row at least 40 ps at SS
      - the stage table script on the routed database
-     - worst 43.0 ps (``pp``, ``csa``), ``out_*`` ports 44.5 ps
+     - worst 43.0 ps (``csa``), ``out_*`` ports 52.1 ps
    * - standard cells' power in the workload
      - at most 11.0 mW
      - sign-off goal
-     - 9.95 mW, 0.52 mW under 10.47 mW
+     - 9.67 mW, 0.80 mW under 10.47 mW
    * - static IR drop
      - at most 1%
      - sign-off goal
-     - 0.71% on ``VDD``
+     - 0.60% on ``VDD``
+   * - ``hclk`` insertion at SS
+     - within 25 ps of release 1.1's at each end
+     - the hand-off insertion table
+     - 93.6 to 124.0 ps against 114.5 to 138.1 ps
    * - outline and pins
      - release 1.1's
      - sign-off ``die_area_um2`` goal, and the abstract against release
@@ -1300,15 +1315,15 @@ layout (run ``g1250_c``, ``runs/layout_g1250.rst``).
    * - SLVT share
      - at most 32% of cells
      - the SLVT script on the final DEF
-     - 2.33% (577 of 24,766)
+     - 1.72% (425 of 24,716)
    * - hold buffers
      - at most 700, 340 before scan inputs
      - the hold buffer count on the final database
-     - 486, 204 before scan inputs
+     - 516, 258 before scan inputs
    * - port registers from the mean clock arrival
      - within 30 ps
      - sign-off ``clocks`` (port skew at SS, FF and TT)
-     - 12.0 ps
+     - 13.3 ps
    * - floorplan
      - release 1.1's rules, spares 1% to 2% of the cell area
      - the floorplan check

@@ -106,13 +106,23 @@ g1250-checks:
 g1250-equiv: $(G1250_DIR)/design.json
 	$(G1250_MAKE) equiv-final
 
-# The grade's final DEF must stay that of its release run, so_release13
+# The grade's final DEF must stay that of its release run, so_release15
+RELEASE15_DEF_SUM = runs/release15_def.md5
+
+.PHONY: release15-def release13-def
+
+release15-def: $(G1250_FINAL)/bwl_fir.def
+	$(call check_def_sum,$<,$(RELEASE15_DEF_SUM),1.5)
+
+# Release 1.3's layout of the grade, rebuilt from these sources in a folder
+# of its own with the clock tree builder's timing mode that it used, must
+# stay that of so_release13
 RELEASE13_DEF_SUM = runs/release13_def.md5
+G1250_R13_FLOW = $(BUILD)/g1250_r13/layout
 
-.PHONY: release13-def
-
-release13-def: $(G1250_FINAL)/bwl_fir.def
-	$(call check_def_sum,$<,$(RELEASE13_DEF_SUM),1.3)
+release13-def: $(G1250_DIR)/design.json
+	$(G1250_MAKE) FLOW_DIR=$(G1250_R13_FLOW) FLOW_CTS_OPTIONS= $(G1250_R13_FLOW)/final/bwl_fir.def
+	$(call check_def_sum,$(G1250_R13_FLOW)/final/bwl_fir.def,$(RELEASE13_DEF_SUM),1.3)
 
 -include g1250/outline.mk
 -include g1250/alignment.mk
@@ -133,7 +143,7 @@ g1250-checks-bad:
 		for index in $$(seq 341); do echo "extra$$index,HB1xp67_ASAP7_75t_R,register,scan shift,pin$$index"; done; } \
 		> $(BAD_DIR)/hold_buffers_over.csv
 	$(call expect_failure,hold_buffers_over,$(G1250_HOLD_OVER),hold_buffer_count: FAIL: 341 hold buffers before scan inputs)
-	$(call expect_failure,release13_def,$(MAKE) --no-print-directory release13-def G1250_FINAL=$(FINAL_DIR),release-def: FAIL: .* has md5)
+	$(call expect_failure,release15_def,$(MAKE) --no-print-directory release15-def G1250_FINAL=$(FINAL_DIR),release-def: FAIL: .* has md5)
 	$(MAKE) g1250-lef-compare-bad
 	$(MAKE) g1250-alignments-bad
 	@echo "g1250-checks-bad: PASS: every check of the grade failed on its broken input"

@@ -22,6 +22,12 @@ HANDOFF_DIR := $(G1250_DIR)/handoff
 # 3 ps for the hold ECO's buffers, as release 1.1 keeps 47 + 3
 FLOW_POWER_MARGIN := 43
 
+# Build the clock trees without the builder's timing mode, as the
+# derivative's are: with it the builder gave hclk 42 buffers on 7 levels
+# where release 1.1 has 21 on 4, and put the grade's hclk insertion at SS
+# 68 ps after release 1.1's, though no path needs the deeper tree
+FLOW_CTS_OPTIONS := -no_timing
+
 # The output registers keep the LVT scan twin: release 1.1's RVT output
 # registers would leave the out ports about 46 ps at 800 ps, 6 ps above the
 # margin

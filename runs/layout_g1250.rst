@@ -9,7 +9,9 @@ places, grid, pins and outline are release 1.1's. Runs ``g1250_a`` to
 ``g1250_c`` are ``make g1250-layout`` at 8 threads, each from the stage that
 the change before it touched. The whole flow takes about 2.5 minutes. The
 grade's sign-off run with ``--record`` is ``so_g1250_rec`` on ``g1250_c``,
-and it gave SIGNOFF PASS.
+and it gave SIGNOFF PASS. Release 1.5 replaces ``g1250_c`` with ``g1250_d``,
+whose clock trees are built without the tree builder's timing mode, recorded
+in ``so_g1250_rec15``.
 
 Synthesis
 ---------
@@ -250,15 +252,198 @@ through ``8_final`` put ``hclk`` at 93.6 to 124.0 ps at SS, with setup at
 +43.0 ps and hold at +8.4 ps by the flow's timing, and 0 router violations.
 That trial was not run through sign-off, the power and IR checks or the
 equivalence proofs, and repair then chose other flavours for about 1,800
-cells, so its power is not known. The released grade keeps its DEF, because
-release 1.4 leaves what release 1.3 reads as it is (``make release13-def``).
-Applying the setting in ``g1250/settings.mk`` is a change of the grade that
-needs its own whole sign-off and new views, and the chip then needs the new
-insertion delays.
+cells, so its power is not known. Release 1.4 kept the grade's DEF of release 1.3. Release 1.5 applies the
+setting in ``g1250/settings.mk`` (section "Trees without the builder's timing
+mode (release 1.5)" below).
 
 The workload of ``so_g1250_rec`` ran at 0.800 ns, as its log shows::
 
     0.000 ns workload: seed 1, clk period 0.800 ns, hclk period 4.000 ns
+
+Trees without the builder's timing mode (release 1.5)
+------------------------------------------------------
+
+Run ``g1250_d`` is ``make g1250-layout`` at 8 threads with the one line
+``FLOW_CTS_OPTIONS := -no_timing`` added to ``g1250/settings.mk``, as the
+derivative builds its trees. Settings, constraints and sources are otherwise
+those of ``g1250_c``, and make rebuilt ``6_cts`` to ``8_final`` alone
+(``runs/make_tracking.rst``). A build of the same commit in an empty build
+folder gave the same final DEF, byte for byte (md5
+``c569817cc82b27b530ef0e9aa911a6cc``, kept in ``runs/release15_def.md5``).
+
+The change was judged at the clock tree first. The tree builder's log shows
+both trees shallower, and ``hclk`` back to release 1.1's shape::
+
+    release 1.1  hclk  Created 21 clock buffers.  Max level of the clock tree: 4.
+                       Latency 118.9 - 125.9 ps, skew 7.0 ps
+    g1250_c      hclk  Created 42 clock buffers.  Max level of the clock tree: 7.
+                       Latency 174.9 - 177.0 ps, skew 2.1 ps
+    g1250_d      hclk  Created 19 clock buffers.  Max level of the clock tree: 3.
+                       Latency 100.1 - 109.1 ps, skew 8.9 ps
+    g1250_d      clk   Created 142 clock buffers. Max level of the clock tree: 5.
+                       Latency 168.7 - 184.0 ps, skew 15.3 ps
+
+Setup at SS by stage after the tree and after routing stayed within a few ps
+of ``g1250_c``'s, and global routing left 7 spots at their capacity against
+10 (all with free tracks), so the run went on to GDS unchanged.
+
+.. list-table:: Worst setup slack at SS by stage, ``g1250_c`` against ``g1250_d``, in ps
+   :header-rows: 1
+
+   * - Stage
+     - clock tree
+     - routed
+     - final
+   * - ``pre``
+     - 76.7, 74.8
+     - 80.4, 79.5
+     - 43.2, 43.1
+   * - ``pp``
+     - 72.5, 74.0
+     - 83.8, 70.3
+     - 43.0, 43.1
+   * - ``csa``
+     - 62.9, 66.9
+     - 68.6, 68.6
+     - 43.0, 43.0
+   * - ``cpa``
+     - 76.8, 74.6
+     - 79.1, 80.9
+     - 43.1, 43.6
+   * - ``rnd``
+     - 104.8, 99.1
+     - 107.1, 100.1
+     - 45.0, 43.4
+   * - ``out_*`` ports
+     - 87.7, 93.1
+     - 95.2, 96.6
+     - 43.2, 50.7
+
+The whole sign-off run ``so_g1250_d`` on ``g1250_d`` passed every goal and
+failed only ``rebuilt`` (the committed Liberty views were still
+``g1250_c``'s) and ``record``. With the new views committed, ``so_g1250_rec15``
+with ``--record`` gave SIGNOFF PASS. ``make g1250-checks`` passed on the same
+layout: own checks, the hand-off set and its read-back, both equivalence
+proofs and the switch alignments.
+
+.. list-table:: The grade before and after, at SS unless named
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``g1250_c`` (``so_g1250_rec``)
+     - ``g1250_d`` (``so_g1250_rec15``)
+     - Target
+   * - ``hclk`` insertion, 188 registers
+     - 182.2 to 206.6 ps
+     - 93.6 to 124.0 ps
+     - within 25 ps of release 1.1's 114.5 to 138.1 ps at each end
+   * - ``hclk`` skew at the registers
+     - 24.4 ps
+     - 30.4 ps
+     -
+   * - ``hclk`` insertion at FF
+     - 99.8 to 111.2 ps
+     - 51.4 to 68.2 ps
+     - (release 1.1: 63.4 to 75.0 ps)
+   * - ``hclk`` insertion, 5 SRAMs, SS and FF
+     - 178.7 to 209.1, 94.2 to 111.7 ps
+     - 122.7 to 135.3, 61.9 to 72.3 ps
+     - (release 1.1: 138.3 to 147.2, 70.9 to 77.5 ps)
+   * - ``clk`` insertion, 3,255 registers
+     - 171.3 to 205.0 ps
+     - 133.0 to 174.7 ps
+     - (release 1.1: 144.8 to 186.1 ps)
+   * - ``clk`` skew at the registers
+     - 33.7 ps
+     - 41.7 ps
+     - (release 1.1: 41.3 ps)
+   * - ``clk`` insertion at FF
+     - 101.4 to 123.0 ps
+     - 81.5 to 103.8 ps
+     - (release 1.1: 86.9 to 110.8 ps)
+   * - clock tree buffers and levels
+     - ``clk`` 179 on 7, ``hclk`` 42 on 7
+     - ``clk`` 142 on 5, ``hclk`` 19 on 3
+     - (release 1.1: 134 on 6, 21 on 4)
+   * - setup
+     - +46.2 ps
+     - +47.1 ps
+     - at least 40 ps
+   * - stage table, worst row
+     - 43.0 ps (``pp``, ``csa``)
+     - 43.0 ps (``csa``)
+     - every row at least 40 ps
+   * - ``out_*`` ports in the stage table
+     - 44.5 ps
+     - 52.1 ps
+     - at least 40 ps
+   * - hold, worst over SS and FF, both modes
+     - +10.5 ps (``func`` at FF)
+     - +2.1 ps (``shift`` at SS)
+     - at least 0
+   * - hold buffers
+     - 486, 204 before scan inputs
+     - 516, 258 before scan inputs
+     - at most 700 and 340
+   * - standard cells' power
+     - 9.95 mW
+     - 9.67 mW
+     - at most 11.0 mW
+   * - flip-flops, logic, clock trees
+     - 4.80, 3.01, 2.13 mW
+     - 4.78, 3.03, 1.86 mW
+     -
+   * - static IR drop, ``VDD`` and ``VSS``
+     - 0.71%, 0.59%
+     - 0.60%, 0.58%
+     - at most 1%
+   * - port registers from the mean clock arrival
+     - 12.0 ps
+     - 13.3 ps
+     - within 30 ps
+   * - SLVT share
+     - 2.33% (577 of 24,766)
+     - 1.72% (425 of 24,716)
+     - at most 32%
+   * - spares
+     - 1.32% in 46 groups
+     - 1.32% in 46 groups
+     - 1% to 2%, release 1.1's groups
+   * - abstract
+     - release 1.1's, byte for byte
+     - release 1.1's, byte for byte
+     - release 1.1's, byte for byte
+
+Insertion figures are the routed layout's register arrivals without derate,
+from ``make g1250-handoff`` (``insertion_delay.rst``). Skew is the spread of
+those arrivals. ``hclk`` now starts 20.9 ps before release 1.1's and ends
+14.1 ps before it, with one tree level fewer. The shallower trees take
+0.27 mW less, nearly the whole drop of the standard cells' power (0.28 mW).
+
+Every target of the grade is kept, but the hold margin moved. The worst hold
+path is now the removal check of ``rst_n`` at
+``u_ahb.u_clk_reset_sync.sync_release_first`` in the ``shift`` mode at SS,
+at +2.1 ps::
+
+    0.1517   rst_n external delay, from the clk register arrival
+    0.1849   data arrival time at RESETN
+    0.1436   hclk at the synchronizer's CLK (0.2362 in g1250_c)
+    0.1828   data required time (uncertainty 8.0 ps, removal 31.2 ps)
+    0.0021   slack (MET)
+
+In ``g1250_c`` the synchronizer's ``hclk`` leaf came 92.6 ps later, the
+same path would have missed by about 50 ps without buffers, and the hold
+repairs behind the tree put two hold buffers on ``rst_n`` (``hold2474`` and
+``hold2475``), for +40.6 ps. In ``g1250_d`` those repairs, which work on
+placement parasitics with margins of 10 ps and 5 ps, added none there, and
+the routed wires left +3.9 ps at FF and +2.1 ps at SS. The repairs after routing, the hold ECO included, time the ``func`` mode
+alone, so none acted on it. The path is a reset
+release in scan shift, where the chip holds ``rst_n`` (see *Integration
+notes*, section "Release 1.5: the grade's clock trees"), and the ``func``
+mode keeps +9.0 ps at FF and +27.9 ps at SS. The derivative's exception on
+the same path in the ``shift`` mode was not taken over, since the grade's
+constraints are unchanged.
 
 Not checked
 -----------

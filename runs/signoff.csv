@@ -18,21 +18,21 @@ bwl_fir,timed_endpoints,14242
 bwl_fir,wire_length_um,144152
 bwl_fir_1250,bench_latency_cycles,7
 bwl_fir_1250,bench_samples_per_cycle,4
-bwl_fir_1250,cell_area_um2,3619.92
+bwl_fir_1250,cell_area_um2,3609.54
 bwl_fir_1250,core_area_um2,8044.6
 bwl_fir_1250,die_area_um2,8044.6
 bwl_fir_1250,excepted_endpoints,856
 bwl_fir_1250,exceptions,18
-bwl_fir_1250,hold_slack_ns,0.010483
+bwl_fir_1250,hold_slack_ns,0.002102
 bwl_fir_1250,latency_spread_cycles,0
 bwl_fir_1250,max_delays_ns,4.8
 bwl_fir_1250,period_ns,0.8
-bwl_fir_1250,power_mw,21.4593
-bwl_fir_1250,setup_slack_ns,0.046185
-bwl_fir_1250,standard_cell_power_mw,9.94888
+bwl_fir_1250,power_mw,21.1785
+bwl_fir_1250,setup_slack_ns,0.047054
+bwl_fir_1250,standard_cell_power_mw,9.66809
 bwl_fir_1250,synth_cells,21846
 bwl_fir_1250,timed_endpoints,14242
-bwl_fir_1250,wire_length_um,147064
+bwl_fir_1250,wire_length_um,145330
 bwl_fir_eco1,bench_latency_cycles,7
 bwl_fir_eco1,bench_samples_per_cycle,4
 bwl_fir_eco1,cell_area_um2,3501.93
