@@ -280,9 +280,10 @@ The power and IR figures rest on the workload run and on the SRAMs' assumed
 1.5 mW each, and timing at the SRAM pins on their typical-only view. DRC ran on
 36 of the die's 70 windows. ``t16_c``, ``t16_rvt`` and ``t16_nt`` were judged by the flow's timing and
 the power check alone, not by a whole sign-off run, and ``t16_d60`` by its
-placement alone. Make does not track the settings files, so a change of
-``t16/settings.mk`` rebuilds no stage until that stage's database is removed
-(``t16_e`` was made by removing ``6_cts.odb``); a clean checkout builds every
-stage. The four-state reset simulation and the scan shift
+placement alone. Up to release 1.4 make did not track the settings files, so a change
+of ``t16/settings.mk`` rebuilt no stage until that stage's database was
+removed (``t16_e`` was made by removing ``6_cts.odb``). Since release 1.5 a
+changed setting rebuilds the stages that read it (``runs/make_tracking.rst``),
+and the derivative's final DEF stayed ``t16_e``'s. The four-state reset simulation and the scan shift
 simulation run on the derivative's RTL and routed netlist at their own clocks,
 as for release 1.1.
