@@ -27,23 +27,27 @@ The views of the 1.25 GHz grade are those of release 1.5 (sections `Release
 1.3: the 1.25 GHz grade`_ and `Release 1.5: the grade's clock trees`_). The
 grade's clock trees are now built without the tree builder's timing mode, so
 its layout, insertion delays, port arcs and power differ from release 1.3's,
-while its function, pins, outline and abstract do not. Its recorded sign-off
-run ``so_g1250_rec15`` gave SIGNOFF PASS with every goal met, and its own
-checks passed and every view was read back. Replace the views of release 1.3
+while its function, pins, outline and abstract do not. Release 1.5 is commit
+``05a3199``. ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+that commit (run ``so_release15``, ``runs/signoff_release15.rst``) rebuilt
+all four levels, wrote the grade's views into ``build/g1250/handoff/``, read
+every view back, passed every own check and gave SIGNOFF PASS for the grade
+under the release bars, with every goal met. The grade's figures come from its
+recorded sign-off run ``so_g1250_rec15``, which ``so_release15`` repeated, and
+its final DEF is that of run ``g1250_d``. Replace the views of release 1.3
 (commit ``b936b94``, run ``so_release13``) with these, and balance the chip's
 registers that talk to the grade again.
 
 The views of the 16-tap derivative ``bwl_fir_t16`` are those of release 1.4,
-commit ``4673971`` (section `Release 1.4: the 16-tap derivative`_). ``make
-signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that commit (run
-``so_release14``) rebuilt all four levels, wrote the derivative's views into
-``build/t16/handoff/``, read every view back and passed every own check, and
-showed that the final DEFs of release 1.1, the ECO and the grade are still
-those of their release runs. Release 1.1, the ECO and the grade gave SIGNOFF
-PASS. The derivative is not signed off: its standard cells take 7.44 mW
-against the 7.0 mW goal, which stands open in ``signoff/pending``, and under
-the release bars its run fails on that goal alone. Its figures come from its
-recorded sign-off run ``so_t16_rec``, which ``so_release14`` repeated.
+commit ``4673971`` (section `Release 1.4: the 16-tap derivative`_). Run
+``so_release15`` rebuilt them from commit ``05a3199`` with the final DEF of
+release 1.4's run ``so_release14`` byte for byte, and showed that the final
+DEFs of release 1.1 and the ECO are still those of their release runs.
+Release 1.1, the ECO and the grade gave SIGNOFF PASS. The derivative is not
+signed off: its standard cells take 7.44 mW against the 7.0 mW goal, which
+stands open in ``signoff/pending``, and under the release bars its run fails
+on that goal alone. Its figures come from its recorded sign-off run
+``so_t16_rec``, which ``so_release14`` and ``so_release15`` repeated.
 
 The sections below describe the views of release 1.1, commit ``6ee9b15``,
 built by ``make handoff`` and signed off in run ``so_release11``, and they hold

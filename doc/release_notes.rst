@@ -21,6 +21,12 @@ release 1.3's grade in a folder of its own and compares its DEF.
      - Release run
      - Final DEF
      - Change
+   * - 1.5
+     - ``05a3199``
+     - ``so_release15``
+     - ``runs/release15_def.md5``
+     - 1.25 GHz grade with its clock trees built without the tree builder's
+       timing mode, settings tracked by make, short README
    * - 1.4
      - ``4673971``
      - ``so_release14``
@@ -52,10 +58,21 @@ release 1.3's grade in a folder of its own and compares its DEF.
 Release 1.5
 -----------
 
-Release 1.5 releases the 1.25 GHz grade again, with its clock trees built
-without the tree builder's timing mode, and changes how make decides what to
-rebuild. Release 1.1, the ECO and the derivative keep their layouts and
-views.
+Release 1.5 is commit ``05a3199``. It releases the 1.25 GHz grade again,
+with its clock trees built without the tree builder's timing mode, and changes
+how make decides what to rebuild. Release 1.1, the ECO and the derivative keep
+their layouts and views.
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+``05a3199`` (run ``so_release15``, ``runs/signoff_release15.rst``) took 71
+minutes on 8 threads. It rebuilt all four levels and release 1.3's layout of
+the grade, and gave SIGNOFF PASS for release 1.1, the ECO and the revised
+grade, with every goal and own check met and every view read back. The
+derivative's run failed ``goals`` on its pending power goal alone, with its
+29 other checks passing, so make ended with exit status 2, as in
+release 1.4. The final DEFs of release 1.1, the ECO, the grade and the
+derivative equalled the checksums kept under ``runs/``, and release 1.3's
+rebuilt grade equalled its own.
 
 With the timing mode the builder gave the grade's ``hclk`` 42 buffers on 7
 levels, where release 1.1 has 21 on 4, so the grade's ``hclk`` insertion at

@@ -1025,8 +1025,9 @@ release 1.1's outline, pins, pin layers and order, supply pins and M8/M9 grid,
 so that the chip's floorplan takes either grade unchanged. Release 1.3 is
 commit ``b936b94``, signed off in run ``so_release13``, and its figures were
 recorded in run ``so_g1250_rec``. Release 1.5 builds the grade's clock trees
-without the tree builder's timing mode and releases the grade again, with the
-figures of run ``so_g1250_rec15``.
+without the tree builder's timing mode and releases the grade again as commit
+``05a3199``, signed off in run ``so_release15``, with the figures recorded in
+run ``so_g1250_rec15``.
 
 Sources
 ~~~~~~~
@@ -1271,7 +1272,8 @@ The grade's targets and the checks that measure them are those of release
 1.1, with the grade's limits. The figures come from the grade's recorded
 sign-off run ``so_g1250_rec15`` and from ``make g1250-own-checks`` and ``make
 g1250-handoff`` on the same layout (run ``g1250_d``,
-``runs/layout_g1250.rst``). Release 1.3's figures (``g1250_c``,
+``runs/layout_g1250.rst``), and release run ``so_release15`` repeated them on
+the same final DEF. Release 1.3's figures (``g1250_c``,
 ``so_g1250_rec``) are in the same run record.
 
 .. list-table::

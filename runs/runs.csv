@@ -68,3 +68,4 @@ so_release14,"release 1.1, its ECO, the 1.25 GHz grade and the 16-tap derivative
 g1250_d,grade's synthesis at 800 ps,final (g1250_c with trees built without timing; release 1.5),0.0430,0,0.0114,0,0,3609.5,24716,layout_g1250.rst
 so_g1250_d,g1250_d,signoff (whole run; rebuilt and record failed on the old views and records),0.047054,0,0.002102,0,0,3609.5,24716,layout_g1250.rst
 so_g1250_rec15,g1250_d,signoff (whole run with --record; SIGNOFF PASS),0.047054,0,0.002102,0,0,3609.5,24716,layout_g1250.rst
+so_release15,"release 1.1, its ECO, the revised 1.25 GHz grade and the 16-tap derivative (commit 05a3199)",make signoff --release (three passed; the derivative failed goals on its pending power goal alone),0.058626,0,0.004724,0,0,2880.6,19774,signoff_release15.rst

@@ -20,7 +20,7 @@ of its own, serves a lower-cost product.
 The table gives the specification's targets against release 1.2 (commit
 `d37a648`), measured in its release run `so_release12` and in run `eco_12` on
 the same layout. Run `power_11` is release 1.1's layout, on which the ECO was
-made, and run `so_release14` (commit `4673971`) rebuilt the ECO with the same
+made, and run `so_release15` (commit `05a3199`) rebuilt the ECO with the same
 final DEF. The other rows of release 1.2, and the targets of the grade and the
 derivative, are in *Release notes*, sections "Release 1.2" to "Release 1.5".
 
@@ -57,17 +57,17 @@ review*, section "Mutants that survive").
 
 | Configuration | Release | Commit | Sign-off run | Verdict under the release bars | Open |
 |---|---|---|---|---|---|
-| `signoff/bwl_fir.toml`, 20 taps at 1.0625 GHz | 1.1 | `6ee9b15`, final DEF kept | `so_release14` | SIGNOFF PASS | nothing pending |
-| `signoff/bwl_fir_eco1.toml`, symmetric clamp | 1.2 | `d37a648`, final DEF kept | `so_release14` | SIGNOFF PASS | nothing pending |
-| `signoff/bwl_fir_1250.toml`, 1.25 GHz grade | 1.5 (1.3 before) | this tree (1.3: `b936b94`) | `so_g1250_rec15` (1.3: `so_release14`) | SIGNOFF PASS, recorded without the release bars | two switch alignments reached by one run each |
-| `signoff/bwl_fir_t16.toml`, 16-tap derivative | 1.4 | `4673971`, final DEF kept | `so_release14` | SIGNOFF FAIL on the power goal alone | standard cells' power 7.44 mW against 7.0 mW (`signoff/pending`), smaller notch for the chip to check |
+| `signoff/bwl_fir.toml`, 20 taps at 1.0625 GHz | 1.1 | `6ee9b15`, final DEF kept | `so_release15` | SIGNOFF PASS | nothing pending |
+| `signoff/bwl_fir_eco1.toml`, symmetric clamp | 1.2 | `d37a648`, final DEF kept | `so_release15` | SIGNOFF PASS | nothing pending |
+| `signoff/bwl_fir_1250.toml`, 1.25 GHz grade | 1.5 | `05a3199`, final DEF kept (1.3: `b936b94`) | `so_release15` | SIGNOFF PASS | two switch alignments reached by one run each |
+| `signoff/bwl_fir_t16.toml`, 16-tap derivative | 1.4 | `4673971`, final DEF kept | `so_release15` | SIGNOFF FAIL on the power goal alone | standard cells' power 7.44 mW against 7.0 mW (`signoff/pending`), smaller notch for the chip to check |
 
-Run `so_release14` rebuilt and signed all four levels from a clean checkout
-of commit `4673971`. A kept final DEF is that of the level's release run byte
-for byte. Release 1.5 builds the grade's clock trees without the tree
-builder's timing mode, which changes the grade's layout and clock insertion,
-so the grade is released again with new views; its release run is still to
-be made.
+Run `so_release15` rebuilt all four levels from a clean checkout of commit
+`05a3199` and ran the whole sign-off on each in 71 minutes, and every final
+DEF equalled that of its level's release run byte for byte
+(`runs/signoff_release15.rst`). Release 1.5 built the grade's clock trees
+without the tree builder's timing mode, which brought its `hclk` insertion at
+SS to 93.6 to 124.0 ps, near release 1.1's 114.5 to 138.1 ps.
 
 Release 1.1, its ECO and the grade are signed off. The design as a whole is
 not signed off, because the derivative's run fails on its power goal, which
