@@ -58,8 +58,10 @@ outline.
        or not depending on when a marked word comes. A CTRL write after the
        reset can rewrite the shadows while the ``clk`` side is armed.
      - high
-     - ``hresetn`` alone clears only the bus state. The request, PENDING, the
-       acknowledge synchronizer, STATUS and LOADED clear only at power-up.
+     - ``hresetn`` alone clears only the bus state. The request, PENDING,
+       STATUS and LOADED clear only at power-up. The acknowledge synchronizer
+       has no reset and is flushed by the ``clk`` domain's reset within the
+       overlap that a power-up requires.
      - ``+test=bus_reset`` (``hresetn`` pulsed with no switch and at each step
        of a switch)
    * - DR-4

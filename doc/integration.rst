@@ -644,11 +644,10 @@ Resets and power-up
      - ``hclk`` domain reset, synchronous to ``hclk``, timed like the other AHB
        inputs
 
-At power-up, both resets must be low together, with both clocks running, until
-at least the third ``hclk`` edge after ``rst_n`` falls. Any time that
-``hresetn`` is low while the block's ``clk`` domain is in reset counts as a
-power-up, which clears the selected response. If you reset one domain alone,
-keep the other reset high. After a power-up, software must load the
+Use the two resets only in the combinations that *Bandwidth-limit filter
+interface*, section "Resets at the ports", supports: a power-up, or a reset of
+one domain alone. Other combinations can leave the filter running a response
+that STATUS does not show. After a power-up, software must load the
 coefficients and select a response, as *Bandwidth-limit filter interface*,
 section "Selecting a response", describes.
 

@@ -329,7 +329,9 @@ NB is 4 at 14 and 16 taps and 5 at 18 and 20 taps.
      - 0
      - power-up only
      - response of the last completed switch. It is the filter's response
-       while LOADED is 1 and PENDING and CLK_RESET are 0.
+       while LOADED is 1 and PENDING and CLK_RESET are 0, except in a read
+       whose address phase ends at the first ``hclk`` edge after ``rst_n``
+       falls.
    * - STATUS.PENDING
      - 0
      - power-up only
@@ -338,7 +340,9 @@ NB is 4 at 14 and 16 taps and 5 at 18 and 20 taps.
      - 0
      - power-up only
      - a switch has completed since power-up. With LOADED and PENDING both
-       0, the coefficients are zero and the filter output is zero.
+       0, the coefficients are zero and the filter output is zero, provided
+       the resets are used only as `Supported combinations of the resets`_
+       allows.
    * - STATUS.CLK_RESET
      - 1 while ``rst_n`` is low
      - follows ``rst_n``
@@ -367,7 +371,7 @@ A is the edge that ends the transfer's address phase.
      - Wait states
      - Response
      - Effect
-   * - IDLE or BUSY
+   * - IDLE or BUSY, or ``hsel`` low
      - 0
      - OKAY
      - none
@@ -418,6 +422,12 @@ with ``adc_valid`` and ``adc_marker`` high that is sampled at D2 or later. Every
 word before it uses the old response. In silicon, D2 can come one ``clk`` edge
 later because of the synchronizer.
 
+PENDING clears at the sixth ``hclk`` edge after the ``clk`` edge that follows
+the first word filtered with response r: a STATUS read whose address phase
+ends at that edge is the first to show PENDING 0, ACTIVE r and LOADED 1. A
+restore's handshake takes the same time, counted from the first word filtered
+with the restored response. In silicon each synchronizer can add an edge.
+
 Requests that meet
 ------------------
 
@@ -467,7 +477,7 @@ Requests that meet
    * - ``hresetn`` during a switch
      - From A+1 on, the switch goes on and is reported in STATUS as usual.
    * - ``hresetn`` and ``rst_n`` overlapping
-     - power-up, whichever came first (see below)
+     - Supported only as given in `Supported combinations of the resets`_.
 
 Resets at the ports
 -------------------
@@ -502,21 +512,44 @@ First transfer after each reset
    * - ``rst_n``
      - Transfers other than CTRL writes are served as usual. If no restore is
        marked, a CTRL write is accepted from the fifth ``hclk`` edge at which
-       ``rst_n`` is high. If a restore is marked, its request rises at that
-       edge (or once a switch under way has completed), PENDING stays 1 and
-       CTRL writes are refused until the restore completes. The first ADC word
-       accepted is the one sampled at R5.
+       ``rst_n`` is high. If a restore is marked, its request rises at the
+       fifth ``hclk`` edge at which ``rst_n`` is high or, if a switch is under
+       way then, at the ``hclk`` edge after the one at which that switch
+       completes (the edge at which ACTIVE and LOADED change). PENDING stays 1
+       and CTRL writes are refused until the restore completes. The first ADC
+       word accepted is the one sampled at R5.
    * - power-up
      - Both of the above. LOADED is 0, so no restore follows, and the output is
        zero until the first switch completes.
 
-Power-up is any time that ``hresetn`` is sampled low while CLK_RESET is 1.
-CLK_RESET rises at the second ``hclk`` edge after ``rst_n`` falls, so you must
-hold ``hresetn`` low until at least the third ``hclk`` edge after ``rst_n``
-falls. Both clocks must run during reset. Any overlap of the two resets,
-including an ``hresetn`` pulse during a reset of the ``clk`` domain alone, clears
-CTRL, ACTIVE, LOADED and PENDING, and the coefficients must then be selected
-again.
+Supported combinations of the resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block takes a power-up at every ``hclk`` edge at which ``hresetn`` is
+sampled low while CLK_RESET is 1. A power-up clears CTRL, ACTIVE, LOADED and
+PENDING, and the coefficients must then be selected again. Both clocks must
+run during reset. The block supports three uses of the two resets:
+
+* Power-up: hold both resets low together until at least the third ``hclk``
+  edge after ``rst_n`` falls.
+* Reset of the ``clk`` domain alone: keep ``hresetn`` high from the fall of
+  ``rst_n`` until CLK_RESET clears, at the fourth ``hclk`` edge at which
+  ``rst_n`` is high.
+* Reset of the ``hclk`` domain alone: keep ``rst_n`` high while ``hresetn`` is
+  low.
+
+Other combinations are not supported, because the filter can be left running a
+response that STATUS does not show. The switch request's synchronizer in the
+``clk`` domain has no reset, so a request that is still high when the ``clk``
+domain leaves reset applies at R5, while CLK_RESET is still 1. If the first
+``hclk`` edge at which ``hresetn`` is sampled low while CLK_RESET is 1 comes
+after R5, because ``hresetn`` fell late or because ``rst_n`` rose before the
+third ``hclk`` edge after its fall, that power-up clears CTRL and STATUS but
+not the active registers. STATUS and CTRL then read 0 while ``out_data``
+carries the switched response, until software selects a response again. An
+``hresetn`` sampled low only at the first or second ``hclk`` edge after
+``rst_n`` falls takes no power-up, since CLK_RESET is still 0 there: CTRL,
+ACTIVE and LOADED are kept and a restore follows.
 
 Test ports
 ----------

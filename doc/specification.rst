@@ -335,15 +335,19 @@ Restore after a sample clock reset
 
 A reset of the ``clk`` domain alone clears the active registers but not the
 shadows. The AHB side restores the response, so that the filter never runs on
-zero coefficients while STATUS reports a response with PENDING clear.
+zero coefficients while STATUS reports a response with PENDING clear, except in
+a read whose address phase ends at the first ``hclk`` edge after ``rst_n``
+falls.
 
 At every ``hclk`` edge at which CLK_RESET is 1, the AHB side marks a restore
 if LOADED is 1 or a switch is under way from its data phase on (response taken,
 shadows loading, request high, or the acknowledge not yet returned to zero).
 PENDING reads 1 from the edge at which CLK_RESET rises, because while LOADED is
 1 the port shows PENDING as soon as CLK_RESET is set, one edge before the
-restore is marked. Once CLK_RESET is 0 and no switch is under way, the request
-is raised again for the response in the shadow registers. The handshake then
+restore is marked. The request is raised again for the response in the shadow
+registers at the fifth ``hclk`` edge at which ``rst_n`` is high or, if a switch
+is under way then, at the ``hclk`` edge after the one at which that switch
+completes (the edge at which ACTIVE and LOADED change). The handshake then
 runs as in step 5, and PENDING clears only when that restore completes. A
 handshake that completes during the reset (the acknowledge was cleared by the
 reset rather than dropped) updates ACTIVE and LOADED but leaves PENDING set.
@@ -391,8 +395,9 @@ released synchronously to ``hclk``, and is timed like any AHB input. The
 registers that it clears use it synchronously.
 
 A power-up reset is both resets together. The ``hclk`` domain takes it at every
-edge at which ``hresetn`` is sampled low while CLK_RESET is 1. Any overlap of the
-two resets therefore acts as a power-up, whichever came first.
+edge at which ``hresetn`` is sampled low while CLK_RESET is 1. The combinations
+of the two resets that the block supports are those of *Bandwidth-limit filter
+interface*, section "Resets at the ports".
 
 .. list-table::
    :header-rows: 1
@@ -402,9 +407,13 @@ two resets therefore acts as a power-up, whichever came first.
      - Effect
    * - power-up (both resets)
      - All that either reset clears, and in addition PENDING, the restore mark,
-       the switch request, the acknowledge synchronizer, CTRL, ACTIVE and
-       LOADED, which clear only here. No response is active. The shadow
-       registers and SRAMs have no reset and hold no response.
+       the switch request, CTRL, ACTIVE and LOADED, which clear only here. No
+       response is active. The acknowledge synchronizer has no reset: the
+       ``clk`` domain's reset clears the acknowledge at the third ``clk`` edge
+       after ``rst_n`` falls, and the synchronizer gives 0 from the third
+       ``hclk`` edge after that fall, within the overlap that a power-up
+       requires. The shadow registers and SRAMs have no reset and hold no
+       response.
    * - ``rst_n`` alone
      - History, ``in`` registers, every valid and marker bit, the ``out``
        registers, the acknowledge and the active registers clear to zero.
@@ -497,8 +506,8 @@ A shift path has only the clock-to-output delay of its flip-flop against the
 hold check, so it misses hold wherever it runs into a flip-flop that the tree
 clocks later. Once the clock trees are built, each chain keeps its flip-flops
 and is ordered again from the latest clock arrival at FF to the earliest, in
-bands of 4 ps, keeping the order by place within a band. A shift path then
-runs into a flip-flop clocked no more than 4 ps later than its own.
+bands of 1 ps, keeping the order by place within a band. A shift path then
+runs into a flip-flop clocked no more than 1 ps later than its own.
 
 Clock gates are placed for the ``in`` and history registers (``adc_valid`` or
 reset), each pipeline stage (the valid in front of it, and reset where the stage
@@ -711,7 +720,7 @@ Clocking
 --------
 
 The ``clk`` tree is rooted at the ``clk`` pin on the south edge below the middle
-of the array, with its trunk on M6 and M7. The clock must reach every ``in`` and
+of the array, with its trunk on M5 to M7. The clock must reach every ``in`` and
 ``out`` register within 30 ps of the mean arrival at those registers, and every
 clock pin with a slew of at most 60 ps at the typical corner. Clock gates sit at the
 leaves, next to the registers that they drive.
